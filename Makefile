@@ -33,9 +33,14 @@ TOP_ENV := env DESIGN=bisque_tf BUILD=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
   VT='$(call vt_list,bisque_tf)' MACROS='fakeram_256x128 fakeram7_256x32' BLOCKS=tau_tile
 TILE_VIEWS := $(TILE)/views/tau_tile.lef $(TILE)/views/tau_tile_slow.lib \
   $(TILE)/views/tau_tile_typical.lib $(TILE)/views/tau_tile_fast.lib
+TILE_EARLY_VIEWS := $(TILE)/views_early/tau_tile.lef $(TILE)/views_early/tau_tile_slow.lib \
+  $(TILE)/views_early/tau_tile_typical.lib $(TILE)/views_early/tau_tile_fast.lib
+# The top is placed with the tile's views from its clock tree, while the tile routes, and
+# takes the routed tile's views from its clock tree on
+TOP_EARLY_ENV := $(TOP_ENV) BLOCK_VIEWS=views_early
 
 .PHONY: help macro-libs bumps pictures signoff tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-place-global \
-  tile-place tile-cts tile-route tile-final tile-views top-synth top-scan top-floorplan \
+  tile-place tile-cts tile-route tile-final tile-views tile-views-early top-synth top-scan top-floorplan \
   top-macros top-pdn top-pins top-place-global top-place top-cts top-route top-final \
   wrap-timing ci ci-flow ci-flow-fault check-floorplan synthesize
 
@@ -110,22 +115,22 @@ tile-place-global: tile-pins
 
 tile-place: tile-place-global
 	$(STAGE) $(TILE)/place.odb "$(TILE)/place_global.odb constraints/tau_tile/func.sdc \
-	  $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl" \
+	  $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/port_buffers.tcl" \
 	  $(TILE_ENV) PLACE_STEP=detail $(OPENROAD) $(SCRIPTS)/place.tcl
-	$(STAGE) $(TILE)/layout.png "$(TILE)/place.odb $(SCRIPTS)/image.tcl" \
+	$(STAGE) $(TILE)/layout_place.png "$(TILE)/place.odb $(SCRIPTS)/image.tcl" \
 	  $(TILE_ENV) $(OPENROAD_IMAGE) $(SCRIPTS)/image.tcl
 
 tile-cts: tile-place
 	$(STAGE) $(TILE)/cts.odb "$(TILE)/place.odb constraints/tau_tile/func.sdc \
-	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/cts.tcl" \
+	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/cts.tcl flow/tau_tile/clock_tree.tcl" \
 	  $(TILE_ENV) $(OPENROAD) $(SCRIPTS)/cts.tcl
 
 tile-route: tile-cts
 	$(STAGE) $(TILE)/global_route.odb "$(TILE)/cts.odb constraints/tau_tile/func.sdc \
-	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/route.tcl" \
+	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/route.tcl flow/tau_tile/routing.tcl" \
 	  $(TILE_ENV) ROUTE_STEP=global $(OPENROAD) $(SCRIPTS)/route.tcl
 	$(STAGE) $(TILE)/route.odb "$(TILE)/global_route.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl \
-	  $(SCRIPTS)/route.tcl" \
+	  $(SCRIPTS)/route.tcl flow/tau_tile/routing.tcl" \
 	  $(TILE_ENV) ROUTE_STEP=detail $(OPENROAD) $(SCRIPTS)/route.tcl
 
 tile-final: tile-route
@@ -138,7 +143,14 @@ tile-views: tile-final
 	for corner in slow typical fast; do \
 	  $(STAGE) $(TILE)/views/tau_tile_$$corner.lib "$(TILE)/final.odb constraints/tau_tile/func.sdc \
 	    $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/views.tcl" \
-	    $(TILE_ENV) CORNER=$$corner $(OPENROAD) $(SCRIPTS)/views.tcl; \
+	    $(TILE_ENV) CORNER=$$corner VIEW_STAGE=final $(OPENROAD) $(SCRIPTS)/views.tcl; \
+	done
+
+tile-views-early: tile-cts
+	for corner in slow typical fast; do \
+	  $(STAGE) $(TILE)/views_early/tau_tile_$$corner.lib "$(TILE)/cts.odb constraints/tau_tile/func.sdc \
+	    $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/views.tcl" \
+	    $(TILE_ENV) CORNER=$$corner VIEW_STAGE=cts $(OPENROAD) $(SCRIPTS)/views.tcl; \
 	done
 
 # Top
@@ -148,49 +160,51 @@ top-synth:
 	  $(MAKE) --no-print-directory synthesize LEVEL=bisque_tf NUM_CORES=$(NUM_CORES) \
 	  'SYNTH_DONT_USE=$(SYNTH_DONT_USE)'
 
-top-scan: top-synth tile-views
-	$(STAGE) $(TOP)/scan.odb "$(TOP)/synth.v $(TILE_VIEWS) $(SCRIPTS)/common.tcl $(SCRIPTS)/scan_swap.tcl" \
-	  $(TOP_ENV) $(OPENROAD) $(SCRIPTS)/scan_swap.tcl
+top-scan: top-synth tile-views-early
+	$(STAGE) $(TOP)/scan.odb "$(TOP)/synth.v $(TILE_EARLY_VIEWS) $(SCRIPTS)/common.tcl $(SCRIPTS)/scan_swap.tcl" \
+	  $(TOP_EARLY_ENV) $(OPENROAD) $(SCRIPTS)/scan_swap.tcl
 
 top-floorplan: top-scan
 	$(STAGE) $(TOP)/floorplan.odb "$(TOP)/scan.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/floorplan.tcl" \
-	  $(TOP_ENV) $(OPENROAD) $(SCRIPTS)/floorplan.tcl
+	  $(TOP_EARLY_ENV) $(OPENROAD) $(SCRIPTS)/floorplan.tcl
 
 top-macros: top-floorplan
 	$(STAGE) $(TOP)/macros.odb "$(TOP)/floorplan.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/macros.tcl" \
-	  $(TOP_ENV) $(OPENROAD) $(SCRIPTS)/macros.tcl
+	  $(TOP_EARLY_ENV) $(OPENROAD) $(SCRIPTS)/macros.tcl
 
 top-pdn: top-macros
 	$(STAGE) $(TOP)/pdn.odb "$(TOP)/macros.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/pdn.tcl" \
-	  $(TOP_ENV) $(OPENROAD) $(SCRIPTS)/pdn.tcl
+	  $(TOP_EARLY_ENV) $(OPENROAD) $(SCRIPTS)/pdn.tcl
 
 top-pins: top-pdn
 	$(STAGE) $(TOP)/pins.odb "$(TOP)/pdn.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/pins.tcl" \
-	  $(TOP_ENV) $(OPENROAD) $(SCRIPTS)/pins.tcl
+	  $(TOP_EARLY_ENV) $(OPENROAD) $(SCRIPTS)/pins.tcl
 
 top-place-global: top-pins
-	$(STAGE) $(TOP)/place_global.odb "$(TOP)/pins.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
+	$(STAGE) $(TOP)/place_global.odb "$(TOP)/pins.odb constraints/bisque_tf/func.sdc $(TILE_EARLY_VIEWS) \
 	  $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl" \
-	  $(TOP_ENV) PLACE_STEP=global $(OPENROAD) $(SCRIPTS)/place.tcl
+	  $(TOP_EARLY_ENV) PLACE_STEP=global $(OPENROAD) $(SCRIPTS)/place.tcl
 
 top-place: top-place-global
-	$(STAGE) $(TOP)/place.odb "$(TOP)/place_global.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
-	  $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl" \
-	  $(TOP_ENV) PLACE_STEP=detail $(OPENROAD) $(SCRIPTS)/place.tcl
-	$(STAGE) $(TOP)/layout.png "$(TOP)/place.odb $(SCRIPTS)/image.tcl" \
-	  $(TOP_ENV) $(OPENROAD_IMAGE) $(SCRIPTS)/image.tcl
+	$(STAGE) $(TOP)/place.odb "$(TOP)/place_global.odb constraints/bisque_tf/func.sdc $(TILE_EARLY_VIEWS) \
+	  $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/port_buffers.tcl" \
+	  $(TOP_EARLY_ENV) PLACE_STEP=detail $(OPENROAD) $(SCRIPTS)/place.tcl
+	$(STAGE) $(TOP)/layout_place.png "$(TOP)/place.odb $(SCRIPTS)/image.tcl" \
+	  $(TOP_EARLY_ENV) $(OPENROAD_IMAGE) $(SCRIPTS)/image.tcl
 
-top-cts: top-place
+top-cts: top-place tile-views
+	# The placed top holds the early abstract, which must cover the tile as the routed one does
+	cmp $(TILE)/views_early/tau_tile.lef $(TILE)/views/tau_tile.lef
 	$(STAGE) $(TOP)/cts.odb "$(TOP)/place.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
-	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/cts.tcl" \
+	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/cts.tcl flow/bisque_tf/clock_tree.tcl" \
 	  $(TOP_ENV) $(OPENROAD) $(SCRIPTS)/cts.tcl
 
 top-route: top-cts
 	$(STAGE) $(TOP)/global_route.odb "$(TOP)/cts.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
-	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/route.tcl" \
+	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/route.tcl flow/bisque_tf/routing.tcl" \
 	  $(TOP_ENV) ROUTE_STEP=global $(OPENROAD) $(SCRIPTS)/route.tcl
 	$(STAGE) $(TOP)/route.odb "$(TOP)/global_route.odb $(TILE_VIEWS) $(SCRIPTS)/common.tcl \
-	  $(SCRIPTS)/backend.tcl $(SCRIPTS)/route.tcl" \
+	  $(SCRIPTS)/backend.tcl $(SCRIPTS)/route.tcl flow/bisque_tf/routing.tcl" \
 	  $(TOP_ENV) ROUTE_STEP=detail $(OPENROAD) $(SCRIPTS)/route.tcl
 
 top-final: top-route
@@ -200,17 +214,23 @@ top-final: top-route
 
 # Time the phi wrap flat through the eight placed tiles
 wrap-timing: top-place
-	$(TOP_ENV) sta -no_splash -threads $(NUM_CORES) -exit $(SCRIPTS)/wrap_timing.tcl 2>&1 | tee $(TOP)/wrap_timing.log
+	$(TOP_EARLY_ENV) sta -no_splash -threads $(NUM_CORES) -exit $(SCRIPTS)/wrap_timing.tcl 2>&1 | tee $(TOP)/wrap_timing.log
 
 # Write the bump feed points of the top from its grid
 bumps: top-pdn
-	$(TOP_ENV) $(OPENROAD) flow/signoff/bump_sources.tcl
+	$(TOP_EARLY_ENV) $(OPENROAD) flow/signoff/bump_sources.tcl
 
-# Shrink the placement pictures for the documents
-pictures: tile-place top-place
+# Draw the routed levels, and shrink the pictures for the documents
+pictures: tile-place top-place tile-final top-final
+	$(STAGE) $(TILE)/layout_final.png "$(TILE)/final.odb $(SCRIPTS)/image.tcl" \
+	  $(TILE_ENV) IMAGE_STAGE=final $(OPENROAD_IMAGE) $(SCRIPTS)/image.tcl
+	$(STAGE) $(TOP)/layout_final.png "$(TOP)/final.odb $(SCRIPTS)/image.tcl" \
+	  $(TOP_ENV) IMAGE_STAGE=final $(OPENROAD_IMAGE) $(SCRIPTS)/image.tcl
 	mkdir -p doc/images
-	convert $(TILE)/layout.png -resize 360x -colors 64 doc/images/tau_tile_placed.png
-	convert $(TOP)/layout.png -resize 900x -colors 64 doc/images/bisque_tf_placed.png
+	convert $(TILE)/layout_place.png -resize 360x -colors 64 doc/images/tau_tile_placed.png
+	convert $(TOP)/layout_place.png -resize 900x -colors 64 doc/images/bisque_tf_placed.png
+	convert $(TILE)/layout_final.png -resize 360x -colors 64 doc/images/tau_tile_routed.png
+	convert $(TOP)/layout_final.png -resize 900x -colors 64 doc/images/bisque_tf_routed.png
 
 # Sign-off
 # Rebuild both levels to GDS, run the sign-off command on the tile and then the top (which
@@ -245,7 +265,7 @@ ci-flow-fault: tile-place-global
 
 check-floorplan: tile-place top-place
 	$(TILE_ENV) PLACE_STEP=detail $(OPENROAD) flow/check_floorplan.tcl
-	$(TOP_ENV) PLACE_STEP=detail $(OPENROAD) flow/check_floorplan.tcl
+	$(TOP_EARLY_ENV) PLACE_STEP=detail $(OPENROAD) flow/check_floorplan.tcl
 
 # Own checks of the routed levels
 include checks/checks.mk

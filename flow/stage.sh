@@ -19,6 +19,12 @@ if [[ -f $output && -f $stamp && $(<"$stamp") == "$hash" ]]; then
   exit 0
 fi
 
+# Only say what would run, with STAGE_DRY_RUN set
+if [[ -n ${STAGE_DRY_RUN:-} ]]; then
+  echo "stage: $output would be built"
+  exit 0
+fi
+
 # Run it and stamp the output
 echo "stage: building $output (log in $log)"
 rm -f "$stamp" "$output"

@@ -2,7 +2,7 @@
 
 # Load several corners into one session, so that repair sees setup and hold together
 proc read_corners {args} {
-  global platform blocks macros
+  global platform blocks macros block_views
   define_corners {*}$args
   if {[info commands suppress_message] ne ""} {
     source $platform/liberty_suppressions.tcl
@@ -19,7 +19,7 @@ proc read_corners {args} {
       read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
     foreach block $blocks {
-      read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+      read_liberty -corner $corner build/$block/$block_views/${block}_$corner.lib
     }
   }
 }

@@ -5,10 +5,11 @@ set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}]
 set macros [expr {[info exists ::env(MACROS)] ? $::env(MACROS) : ""}]
+set block_views [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : "views"}]
 
 # Read the technology, the cells of each Vt flavour, the memories and the hardened blocks
 proc read_technology {} {
-  global platform blocks macros
+  global platform blocks macros block_views
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $::env(VT) {
     read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
@@ -17,13 +18,13 @@ proc read_technology {} {
     read_lef $platform/lef/$macro.lef
   }
   foreach block $blocks {
-    read_lef build/$block/views/$block.lef
+    read_lef build/$block/$block_views/$block.lef
   }
 }
 
 # Read the Liberty files of one corner (slow, typical or fast)
 proc read_corner {corner} {
-  global platform blocks macros
+  global platform blocks macros block_views
   set code [dict get {slow SS typical TT fast FF} $corner]
   if {[info commands suppress_message] ne ""} {
     source $platform/liberty_suppressions.tcl
@@ -38,7 +39,7 @@ proc read_corner {corner} {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
   foreach block $blocks {
-    read_liberty build/$block/views/${block}_$corner.lib
+    read_liberty build/$block/$block_views/${block}_$corner.lib
   }
 }
 

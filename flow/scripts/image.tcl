@@ -1,7 +1,8 @@
-# Placement picture
+# Layout picture
 
 source flow/scripts/common.tcl
-read_db $build/place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+read_db $build/$stage.odb
 
 # Show cells, blocks and pins, without the supply straps that hide them. The viewer leaves
 # out cells of a few pixels, so the wide top is drawn larger.
@@ -15,4 +16,4 @@ proc save_layout {path width} {
 }
 
 # Render in an offscreen window, which needs the view to exist before the image is taken
-gui::show "save_layout [file normalize $build/layout.png] $width" false
+gui::show "save_layout [file normalize $build/layout_$stage.png] $width" false

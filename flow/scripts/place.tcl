@@ -100,6 +100,9 @@ if {$step eq "global"} {
   # Repair slew, capacitance and fanout, then setup, then legalise. The constraints hold
   # scan_en and test_mode constant, which leaves their nets unbuffered, so their case
   # analysis is lifted while repair builds their trees for the shift mode.
+  source flow/scripts/port_buffers.tcl
+  detailed_placement
+
   estimate_parasitics -placement
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design

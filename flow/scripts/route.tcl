@@ -4,6 +4,7 @@ source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
 set step $::env(ROUTE_STEP)
 set top_layer [expr {$design eq "tau_tile" ? "M6" : "M7"}]
+source flow/$design/routing.tcl
 
 if {$step eq "global"} {
   read_corners slow fast
@@ -34,12 +35,8 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100 -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
-  # Go on when repair reaches its buffer limit (RSZ-0060), and keep the cells it added.
-  # The top's clock tree skews about 130 ps between its branches, and its hold repair had
-  # already reached that limit at the clock tree with 11,500 cells. Repair here made about 40
-  # passes a minute over 7,400 endpoints, so the top is routed with the hold misses that the
-  # clock-tree stage left, and sign-off measures them.
-  if {$design eq "tau_tile" && [catch {repair_timing -hold -hold_margin 6 -verbose} message]} {
+  # Go on when repair reaches its buffer limit (RSZ-0060), and keep the cells it added
+  if {$route_hold_repair && [catch {repair_timing -hold {*}$hold_repair -verbose} message]} {
     puts "WARNING: hold repair stopped: $message"
   }
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -70,16 +67,17 @@ if {$step eq "global"} {
   read_db $build/global_route.odb
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-  # Route in detail and stop on any violation or open net
+  # Route in detail. The database is written with any violation left, which sign-off's DRC
+  # then reports, and the stage says how many there are.
   detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
   set markers [expr {[file exists $build/route_drc.rpt] ?
     [llength [regexp -all -inline -line {^violation type} [exec cat $build/route_drc.rpt]]] : 0}]
   puts "Detailed route left $markers violations"
   check_antennas -report_file $build/antenna_route.rpt
-  if {$markers} {
-    fail "$markers routing violations in $build/route_drc.rpt"
-  }
   report_design_area
   write_db $build/route.odb
+  if {$markers} {
+    puts "WARNING: $markers routing violations in $build/route_drc.rpt"
+  }
 }

@@ -3,9 +3,11 @@
 source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
 set corner $::env(CORNER)
+set stage $::env(VIEW_STAGE)
+set folder [expr {$stage eq "final" ? "$build/views" : "$build/views_early"}]
 read_corner $corner
-read_db $build/final.odb
-file mkdir $build/views
+read_db $build/$stage.odb
+file mkdir $folder
 
 # Drop the driving cells and the derating from the constraints. The timing model would count
 # the clock port's driver into every arc and read hold about 25 ps better than flat timing,
@@ -13,7 +15,7 @@ file mkdir $build/views
 set input [open constraints/$design/func.sdc]
 set text [string map {"\\\n" " "} [read $input]]
 close $input
-set output [open $build/views/${design}_views.sdc w]
+set output [open $folder/${design}_views.sdc w]
 foreach line [split $text "\n"] {
   if {![regexp {^\s*(set_driving_cell|set_timing_derate)} $line]} {
     puts $output $line
@@ -21,21 +23,38 @@ foreach line [split $text "\n"] {
 }
 close $output
 
-# Write the abstract once, ahead of extraction, which drops the router's patches
+# Write the abstract once, ahead of extraction, which drops the router's patches. The early
+# views come before routing, which will use every layer from M1 to M6, so each of those
+# layers gets a small obstruction first and the abstract covers them as the routed tile's does.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  if {$stage ne "final"} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [$die xMin] [$die yMin] [expr {[$die xMin] + 100}] [expr {[$die yMin] + 100}]
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }
 
-# Extract parasitics
-extract_layout $build/views/${design}_$corner.spef
-
-# Read the constraints with the built tree, between two reads of the SPEF, because a port
-# load set after the SPEF is timed wrongly
-read_spef $build/views/${design}_$corner.spef
+# Extract the routed tile, or estimate the placed one's wires
 set ::clock_tree_built 1
-read_sdc $build/views/${design}_views.sdc
-read_spef $build/views/${design}_$corner.spef
+if {$stage eq "final"} {
+  extract_layout $folder/${design}_$corner.spef
+
+  # Read the constraints with the built tree, between two reads of the SPEF, because a port
+  # load set after the SPEF is timed wrongly
+  read_spef $folder/${design}_$corner.spef
+  read_sdc $folder/${design}_views.sdc
+  read_spef $folder/${design}_$corner.spef
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  read_sdc $folder/${design}_views.sdc
+  estimate_parasitics -placement
+}
 report_clock_latency
 
 # Write the Liberty model of this corner
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
