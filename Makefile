@@ -193,8 +193,8 @@ top-place: top-place-global
 	  $(TOP_EARLY_ENV) $(OPENROAD_IMAGE) $(SCRIPTS)/image.tcl
 
 top-cts: top-place tile-views
-	# The placed top holds the early abstract, which must cover the tile as the routed one does
-	cmp $(TILE)/views_early/tau_tile.lef $(TILE)/views/tau_tile.lef
+	# The placed top holds the early abstract, which must match the routed one
+	python3 flow/compare_abstracts.py $(TILE)/views_early/tau_tile.lef $(TILE)/views/tau_tile.lef
 	$(STAGE) $(TOP)/cts.odb "$(TOP)/place.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
 	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/cts.tcl flow/bisque_tf/clock_tree.tcl" \
 	  $(TOP_ENV) $(OPENROAD) $(SCRIPTS)/cts.tcl

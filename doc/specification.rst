@@ -693,6 +693,14 @@ Clock gates sit behind the ``clock_gate`` wrapper, which contains an
 tile lanes, busy 12 or 24 cycles a crossing, and the top's calibration and
 sorter, busy 16. The rest of the design is not gated.
 
+The top's register tree is built by the tree builder. The eight tile clock
+pins hang on a balanced binary tree of their own, which runs along the band
+between the tiles and the alignment buffers with its branch points midway
+between the pins it serves. Its root is fed from the register tree at the
+arrival that places the tiles' flops at the top flops' mean, so that
+neighbouring tiles see the same clock for the exchange. The memories are fed
+through short buffer chains of their own from the register tree.
+
 
 Resets
 ------

@@ -1,0 +1,108 @@
+Clock tree of the top
+=====================
+
+Scratch runs of the top's tree stage on the placed top of run top-place-2
+(commit b018497), each building the tree without repair and measuring the
+clock arrival at every register, tile and memory clock pin with placement
+parasitics. Arrivals are at SS unless marked FF.
+
+Tile clock pins
+---------------
+
+Fed like the memories, each tile through its own buffer chain from a tap of
+the register tree, the eight tile clock pins arrived between 195.6 and
+277.2 ps against 178.2 ps wanted, and tiles 6 and 7 differed by 60 ps. That
+skew lands in the exchange between neighbouring tiles, which the tile's
+constraints budget at 70 ps between tile means. The stage now builds a
+balanced binary tree of ``BUFx24`` along the band between the tiles and the
+alignment buffers, with its branch points midway between the pins they
+serve, and feeds its root from the register tree at the arrival wanted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tile clock pins (ps)
+     - Wanted (ps)
+     - Setup WNS before repair (ps)
+     - Hold WNS before repair (ps)
+   * - top-cts-base, chains as committed in 63f3a53
+     - 195.6 to 277.2
+     - 178.2
+     - -90.3
+     - -136.4
+   * - top-cts-htree, balanced tile tree (d40b224)
+     - 176.7 at every pin (99.5 at FF)
+     - 179.0
+     - -10.3
+     - -134.9
+
+The arrivals are before legalisation, which moves the tree's buffers by a
+few sites.
+
+Register tree
+-------------
+
+The tree builder puts the 93 clock gates on a tree of their own and the
+4,411 ungated registers on another (``clk_regs``). In the same runs the
+top's flops arrived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Count
+     - 1%, 50% and 99% (ps)
+     - Latest (ps)
+   * - Behind a clock gate
+     - 11,488
+     - 385.7, 422.5, 459.1
+     - 461.2
+   * - Ungated
+     - 4,497
+     - 411.8 (5%), 429.6, 504.0
+     - 506.5
+   * - All, at FF
+     - 15,985
+     - 222.5, 246.2, 293.2
+     - 315.1
+
+The ten latest leaves of the ungated tree lie along the south edge west of
+x = 105 um and run from 452 to 506 ps, one after the other. They clock the
+registers that take the tower inputs of the west streams. The spread of the
+top's flops is therefore about 95 ps between the 1% and 99% points, against
+the top's share of 50 ps. A run with ``-balance_levels``, a sink cluster of
+16 and a cluster diameter of 30 um (top-cts-v1) changed only the ungated
+tail (latest 489.5 ps) and left the gated flops as they were, so it is not
+in the flow.
+
+Hold before repair
+------------------
+
+With the test case analysis lifted, as the hold repair sees it, the
+endpoints that miss hold in run top-cts-htree are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Endpoints
+     - Worst (ps)
+   * - Register to a scan input (shift)
+     - 5,331
+     - -134.9
+   * - Tower and other input ports to a register
+     - 1,056
+     - -132.0
+   * - Register to register
+     - 1,304
+     - -47.2
+   * - Register to an alignment buffer input
+     - 747
+     - -40.0
+
+Most hold cells of the top therefore go on scan shift paths between
+registers on different branches, and on the tower inputs, whose capture
+registers sit on the late leaves of the south-west corner. Stitching the
+chains by clock branch, and a tree whose ungated leaves do not trail along
+the die's edge, would both cut the hold repair. Neither is in this pass.
