@@ -233,15 +233,20 @@ pictures: tile-place top-place tile-final top-final
 	convert $(TOP)/layout_final.png -resize 900x -colors 64 doc/images/bisque_tf_routed.png
 
 # Sign-off
-# Rebuild both levels to GDS, run the sign-off command on the tile and then the top (which
-# needs the tile's passing run), and run the project's own checks on the routed levels. Every
-# step runs even when an earlier one fails, and the target fails at the end if any did.
+# Rebuild both levels to GDS, run the sign-off command on the tile while the top is built,
+# then on the top (which reads the tile's report), and run the project's own checks on the
+# routed levels. Every step runs even when an earlier one fails, and the target fails at the
+# end if any did. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: macro-libs
 	status=0; \
 	$(MAKE) --no-print-directory tile-final tile-views || status=1; \
-	signoff run signoff/tau_tile.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/tau_tile.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) >build/tau_tile_signoff.log 2>&1 & \
+	tile_signoff=$$!; \
 	$(MAKE) --no-print-directory top-final || status=1; \
-	signoff run signoff/bisque_tf.toml -j $(NUM_CORES) || status=1; \
+	wait $$tile_signoff || status=1; \
+	cat build/tau_tile_signoff.log; \
+	signoff run signoff/bisque_tf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
 	exit $$status
 

@@ -341,6 +341,116 @@ follows the table for each run that decided something, failed ones too.
      - 
      - 
      - 
+   * - tile-place-2
+     - b018497
+     - tau_tile
+     - detailed placement, a buffer on every switching port
+     - -0.5
+     - -0.5
+     -
+     - 0
+     -
+     - 3,263
+     -
+   * - tile-cts-2
+     - b018497
+     - tau_tile
+     - clock tree with repair
+     - -19.0
+     - -35.1
+     - -81.2
+     -
+     -
+     - 3,640
+     -
+   * - tile-route-2
+     - b018497
+     - tau_tile
+     - detailed route, 0 violations
+     - -23.2 (global route)
+     - -39.9
+     - -87.4
+     - 0
+     - 0
+     -
+     -
+   * - tile-signoff-3
+     - b018497, data of tile-route-2
+     - tau_tile
+     - full sign-off, FAIL: 24 checks pass, slack fails, electrical failed only on its stale pending row
+     - -29.7
+     -
+     - -90.1
+     -
+     - 0
+     - 3,656
+     -
+   * - top-synth-2
+     - b018497
+     - bisque_tf
+     - synthesis, 46,521 cells
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-place-2
+     - b018497, tile views from tile-cts-2
+     - bisque_tf
+     - detailed placement, a buffer on every switching port
+     - +4.2
+     - 0
+     -
+     - 0
+     -
+     - 8,844
+     -
+   * - top-cts-base
+     - scratch copy of the tree stage of 63f3a53 on top-place-2
+     - bisque_tf
+     - tree only, no repair
+     - -90.3
+     -
+     - -136.4
+     -
+     -
+     -
+     - top_clock_tree.rst
+   * - top-cts-v1
+     - as top-cts-base, with -balance_levels and smaller sink clusters
+     - bisque_tf
+     - tree only, no repair
+     - -91.3
+     -
+     - -117.2
+     -
+     -
+     -
+     - top_clock_tree.rst
+   * - top-cts-htree
+     - scratch copy of the tree stage of d40b224 on top-place-2
+     - bisque_tf
+     - tree only, balanced tile tree
+     - -10.3
+     -
+     - -134.9
+     -
+     -
+     -
+     - top_clock_tree.rst
+   * - top-cts-2
+     - d40b224, tile views from tile-route-2
+     - bisque_tf
+     - clock tree, hold repair at its buffer limit
+     - -1.8
+     - -1.8
+     - -112.7
+     -
+     -
+     - 10,649
+     - top_clock_tree.rst
 
 Records
 -------
@@ -355,3 +465,5 @@ Records
 - exchange_hold.rst: why the exchange inputs miss hold, and what was tried
 - own_checks.rst: the first runs of the project's own checks, and their faults
 - port_buffers.rst: a scratch trial of port buffers in the tile
+- top_clock_tree.rst: the top's tree, its tile clock tree and where its hold
+  misses lie
