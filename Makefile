@@ -196,7 +196,8 @@ top-cts: top-place tile-views
 	# The placed top holds the early abstract, which must match the routed one
 	python3 flow/compare_abstracts.py $(TILE)/views_early/tau_tile.lef $(TILE)/views/tau_tile.lef
 	$(STAGE) $(TOP)/cts.odb "$(TOP)/place.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
-	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/cts.tcl flow/bisque_tf/clock_tree.tcl" \
+	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/cts.tcl flow/bisque_tf/clock_tree.tcl \
+	  flow/bisque_tf/scan_reorder.tcl" \
 	  $(TOP_ENV) $(OPENROAD) $(SCRIPTS)/cts.tcl
 
 top-route: top-cts

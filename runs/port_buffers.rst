@@ -41,3 +41,14 @@ their least delay (a scan flop's clock to QN, an inverter and the port
 buffer, 110 ps of budget), and the flow bars larger scan flops. The trial
 ran only placement and clock tree, not routing or sign-off, and is not in
 the flow.
+
+In the flow
+-----------
+
+From commit b018497 the placement stage buffers the ports in the same way
+(``flow/scripts/port_buffers.tcl``) and legalises the buffers before repair,
+so repair sees them where they stay. The tile then placed at -0.5 ps (run
+tile-place-2) and its sign-off passed the electrical check (run
+tile-signoff-3). The exchange outputs still lose setup after the tree, now
+29.7 ps on ``west_tower_out[1]`` at SS, and the exchange inputs gained about
+9 ps of hold from their buffers.

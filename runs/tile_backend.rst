@@ -84,3 +84,54 @@ the pending rows that no longer matched anything:
 Placement, grid, routing, DRC (on 36 of 66 windows), LVS by tracing,
 equivalence, gate simulation, crossings, power and IR all passed. The
 pending list was rewritten for each level.
+
+Second pass
+-----------
+
+The tile was built again from its RTL at commit b018497, with a buffer on
+every switching port (port_buffers.rst), and signed off in run
+tile-signoff-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+   * - Placement (tile-place-2)
+     - -0.5
+     - -0.5
+     -
+     - 19,248
+   * - Clock tree (tile-cts-2)
+     - -19.0
+     - -35.1
+     - -81.2
+     - 22,360
+   * - Global route with repair (tile-route-2)
+     - -23.2
+     - -39.9
+     - -87.4
+     -
+   * - Sign-off (tile-signoff-3)
+     - -29.7
+     -
+     - -90.1
+     -
+
+Detailed routing ended with no violation after 43 minutes beside the top's
+placement. The sign-off passed 24 checks, electrical among them. Slack
+fails on the same two groups as before: the exchange inputs miss hold by up
+to 90.1 ps at FF (111 endpoints), and 17 exchange outputs miss their output
+budget at SS, the worst ``west_tower_out[1]`` by 29.7 ps, with the port
+buffer now between the send register and the pin. The electrical check
+failed only because its pending row no longer matched a miss.
+
+::
+
+  FAIL  slack        22 of 31 items passed
+        fail output_setup/func/SS: -0.029678 ns, link_out[1] to west_tower_out[1]; 17 of 333 endpoints miss
+        fail hold/func/FF: -0.090068 ns, west_tower_in[1] to u_west_link.receive_data[1]/D; 111 of 8789 endpoints miss
+  figures: die_area_um2=5419.6 cell_area_um2=3655.7 power_mw=2.6726 setup_slack_ns=-0.029678 hold_slack_ns=-0.090068

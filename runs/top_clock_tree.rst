@@ -106,3 +106,47 @@ registers on different branches, and on the tower inputs, whose capture
 registers sit on the late leaves of the south-west corner. Stitching the
 chains by clock branch, and a tree whose ungated leaves do not trail along
 the die's edge, would both cut the hold repair. Neither is in this pass.
+
+Scan order by clock leaf
+------------------------
+
+The chains are stitched by place before the tree exists, so two neighbours
+of a chain often hang on different branches. The tree stage now reorders
+each chain once the tree is built (``flow/bisque_tf/scan_reorder.tcl``). It
+takes the chain in runs of 48 registers of the stitched order, groups each
+run by clock leaf, visits the nearest group next and within a group the
+nearest register, and keeps each chain's registers, first and last. The
+same scratch runs as above, with the hold misses counted before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Scan input hold misses
+     - Worst (ps)
+     - Hold TNS (ps)
+     - Setup WNS (ps)
+   * - top-cts-htree, stitched order
+     - 5,331
+     - -134.9
+     - -156,471
+     - -10.3
+   * - top-cts-reorder, one tour over the leaves of a whole chain
+     - 1,851
+     - -124.1
+     - -111,083
+     - -286.1
+   * - top-cts-reorder2, leaves ranked by their place in the chain
+     - 1,006
+     - -127.7
+     - -99,435
+     - -263.5
+   * - top-cts-reorder3, runs of 48 registers (in the flow)
+     - 2,928
+     - -132.8
+     - -124,086
+     - -10.3
+
+The first two orders sent the chain across the die between far leaves, and
+those hops missed setup by up to 286 ps in the functional mode. Runs of 48
+keep the hops short and leave setup as it was.

@@ -43,6 +43,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/bisque_tf/scan_reorder.tcl
+estimate_parasitics -placement
 
 # Hang each memory on its own clock's tree through a chain of buffers of its own, so that the
 # wire to the pin loads no branch of the tree. The chain starts at a tree buffer whose
