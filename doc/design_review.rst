@@ -180,7 +180,9 @@ fixed plan. The last column names the test or run that covers the case, with
        specification, Wrap budget).
      - Tile sign-off and flat timing script, exchange hold at FF and both wrap
        directions at SS with the hold cells in place. The tile misses hold
-       on the exchange inputs by 98.8 ps against the budget, and flat timing
-       by 34.1 ps with the top's first tree, so the case is open (runs,
-       exchange_hold.rst). Skew script and hold-buffer area check as in row
-       11 and 12.
+       on the exchange inputs by 90.1 ps against the budget (run
+       tile-signoff-4), and flat timing by 34.1 ps with the top's first tree,
+       so the case is open (runs, exchange_hold.rst). The top now clocks the
+       eight tiles from one balanced tree, which put every tile clock pin at
+       one arrival before routing (runs, top_clock_tree.rst). Skew script and
+       hold-buffer area check as in row 11 and 12.

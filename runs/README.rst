@@ -451,6 +451,94 @@ follows the table for each run that decided something, failed ones too.
      -
      - 10,649
      - top_clock_tree.rst
+   * - tile-signoff-4
+     - eeb0af4, data of tile-route-2, in make signoff
+     - tau_tile
+     - full sign-off, OPEN: 25 checks pass, slack open; figures written to runs/signoff.csv
+     - -29.7
+     -
+     - -90.1
+     -
+     - 0
+     - 3,656
+     - tile_backend.rst
+   * - top-route-2
+     - d40b224, data of top-cts-2, in make signoff
+     - bisque_tf
+     - global route with repair, then detailed route stopped at the start of iteration 1 (19,693 violations after iteration 0, 69 minutes)
+     - -28.1 (global route)
+     - -84.6
+     - -141.0
+     - 0
+     - 19,693
+     - 10,651
+     -
+   * - top-cts-reorder
+     - scratch copy of the tree stage on top-place-2, one tour over a chain's leaves
+     - bisque_tf
+     - tree only, no repair
+     - -286.1
+     -
+     - -132.4
+     -
+     -
+     -
+     - top_clock_tree.rst
+   * - top-cts-reorder2
+     - as top-cts-reorder, leaves ranked by their place in the chain
+     - bisque_tf
+     - tree only, no repair
+     - -263.5
+     -
+     - -132.4
+     -
+     -
+     -
+     - top_clock_tree.rst
+   * - top-cts-reorder3
+     - as top-cts-reorder, runs of 48 registers
+     - bisque_tf
+     - tree only, no repair
+     - -10.3
+     -
+     - -132.8
+     -
+     -
+     -
+     - top_clock_tree.rst
+   * - ci-4
+     - 00e8725
+     - both
+     - CI in a clean clone with an empty HOME, 10 of 10 checks in 23 minutes beside the top's global route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-cts-3
+     - bc1fb95, tile views from tile-route-2
+     - bisque_tf
+     - clock tree with chains reordered by clock leaf, hold repair at its buffer limit (11,695 hold cells)
+     - -1.7
+     - -1.7
+     - -91.6
+     -
+     -
+     - 10,650
+     - top_clock_tree.rst
+   * - own-checks-2
+     - bc1fb95 scripts, data of tile-route-2, top-place-2, tile-place-2 and top-cts-3
+     - both
+     - flat timing (placed, ideal clocks) and metrics
+     - +20.2 (flat, SS)
+     -
+     - -15.1 (flat, FF)
+     -
+     -
+     -
+     - own_checks.rst
 
 Records
 -------
@@ -465,5 +553,7 @@ Records
 - exchange_hold.rst: why the exchange inputs miss hold, and what was tried
 - own_checks.rst: the first runs of the project's own checks, and their faults
 - port_buffers.rst: a scratch trial of port buffers in the tile
-- top_clock_tree.rst: the top's tree, its tile clock tree and where its hold
-  misses lie
+- top_clock_tree.rst: the top's tree, its tile clock tree, where its hold
+  misses lie and the scan order by clock leaf
+- signoff.csv: the figures of the last recorded sign-off run of each level,
+  written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``)

@@ -62,3 +62,38 @@ cut reset in each level, a cut chain link, an unparsed chain list line, a
 2,000 ps slack margin, a 0 ps skew limit, a 1% SLVT limit, and a bench log
 without its latency line) and requires each to fail for its own reason. All
 nine did.
+
+Second pass
+-----------
+
+Run own-checks-2 took the scripts of commit bc1fb95 to this pass's data: the
+metrics of the routed tile (tile-route-2) and of the top after its tree,
+and flat timing on both placed levels (tile-place-2, top-place-2) with ideal
+clocks. Neither the skew check nor flat timing with built trees ran, because
+the top has no routed netlist in this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Ran on
+     - Result
+   * - Flat timing, ideal clocks
+     - placed top and tile
+     - FAIL: hold -15.1 ps (func) and -6.0 ps (shift) at FF before hold
+       repair; setup +20.2 ps; wrap +207.6 ps west and +210.4 ps east at
+       SS; exchange hold +98.7 ps at SS and +45.9 ps at FF with no hold cell
+   * - Metrics
+     - tile final.odb
+     - FAIL: utilization 70.24%; hold buffers 5.34% of cell area; SLVT
+       18.25% of cells
+   * - Metrics
+     - top cts.odb (top-cts-3)
+     - FAIL: hold buffers 8.01% of cell area (11,695 cells); SLVT 13.18%
+       of cells; utilization 65.9% with tiles and macros
+
+With ideal clocks and no hold cell, the exchange between neighbouring tiles
+holds by 45.9 ps at FF in flat timing. Now that the top clocks every tile pin
+at one arrival, the 50 ps that the tile's -70 ps input budget keeps for
+skew between tile clock pins is mostly unused, which is where the tile's own
+exchange hold could be closed.

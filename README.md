@@ -62,28 +62,36 @@ Makefile pins, because results repeat exactly only at a fixed thread count.
 ## Targets and results
 
 The run behind each figure is named in the last column and listed, with its
-commit, in runs/README.rst. CI last passed on commit 8d7d359 (run ci-3). Timing is at SS with 5% OCV and 28 ps of setup
-uncertainty (ideal clocks at placement), and hold at FF.
+commit, in runs/README.rst. The figures come from the flow at commits b018497
+to bc1fb95 on the RTL of cd9a677. CI last passed on commit 00e8725 (run
+ci-4). Timing is at SS with 5% OCV and 28 ps of setup uncertainty (ideal
+clocks at placement), and hold at FF.
 
 | Target | Limit | tau_tile | bisque_tf | Run |
 |---|---|---|---|---|
-| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -3.6 ps | +43.8 ps | tile-place, top-place |
-| Worst setup slack, routed | 0 | -17.0 ps | not routed yet | tile-signoff-2 |
-| Worst hold slack, routed | 0 | -98.8 ps (exchange inputs) | not routed yet | tile-signoff-2 |
-| Sign-off verdict | SIGNOFF PASS | OPEN: 24 checks pass, slack, electrical and record open | not run yet | tile-signoff-2 |
-| Phi wrap, flat through the eight tiles | one cycle | | +204.2 ps placed; +34.3 ps with the top's clock tree | wrap-placed, own-checks |
-| Skew over all core flops | at most 100 ps | 42.8 to 50.2 ps in each tile | 188.6 ps over both levels | own-checks |
+| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.5 ps | +4.2 ps | tile-place-2, top-place-2 |
+| Worst setup slack, after the tree | 0 | -19.0 ps | -1.7 ps | tile-cts-2, top-cts-3 |
+| Worst setup slack, routed | 0 | -29.7 ps | not routed | tile-signoff-4 |
+| Worst hold slack, routed | 0 | -90.1 ps (exchange inputs) | not routed; -91.6 ps after the tree | tile-signoff-4, top-cts-3 |
+| Sign-off verdict | SIGNOFF PASS | OPEN: 25 checks pass, slack open | not run | tile-signoff-4 |
+| Phi wrap, flat through the eight tiles | one cycle | | +207.6 ps west, +210.4 ps east, placed with ideal clocks | own-checks-2 |
+| Skew over all core flops | at most 100 ps | 42.8 to 50.2 ps in each tile | 188.6 ps over both levels | own-checks (first pass) |
+| Top flops and tile clock pins, before repair | 50 ps | | tile pins at one arrival; top flops 95 ps from 1% to 99% | top-cts-htree |
 | Frame interval | at most 25.0 ns | | 24.995 ns | top-bench-4 |
 | Latency, first read to last frame word | at most 72 cycles | | 56 cycles | top-bench-4 |
-| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,373 | 46,493 | tile-synth, top-synth |
-| Tile utilization | 62% | 63% placed, 70.2% routed | | tile-place, own-checks |
-| Hold-buffer area | under 8% | 5.6% | 7.9% after the clock tree | own-checks |
-| SLVT share | at most 35% | 18.0% | 13.5% after the clock tree | own-checks |
-| Global-route overflow | 0 | 0 | 0 | tile-route, top-place |
-| Routing violations | 0 | 0 | not routed yet | tile-route |
+| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,373 | 46,521 | tile-place-2, top-synth-2 |
+| Tile utilization | 62% | 63% placed, 70.2% routed | | tile-place-2, own-checks-2 |
+| Hold-buffer area | under 8% | 5.3% | 8.01% after the tree | own-checks-2 |
+| SLVT share | at most 35% | 18.3% | 13.2% after the tree | own-checks-2 |
+| Global-route overflow | 0 | 0 | 0 | tile-route-2, top-route-2 |
+| Routing violations | 0 | 0 | 19,693 after the first of the router's iterations, not finished | tile-route-2, top-route-2 |
 | Bench | bit-exact frames in every run | | 10 of 10 runs | top-bench-4 |
-| Coverage | 90% of lines and branches | pass | pass | ci-3 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 30 of 30, 19 of 20 | tile-mutants-3, top-mutants-3 |
+| Coverage | 90% of lines and branches | pass | pass | tile-signoff-4, ci-4 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 30 of 30, 19 of 20 | tile-signoff-4, top-mutants-3 |
+
+Run own-checks-2 is `checks/metrics.sh` on the routed tile of run
+tile-route-2 and on the top after its tree (top-cts-3), and the flat timing
+script on both placed levels.
 
 ## RTL freeze
 
@@ -95,8 +103,8 @@ test, named in its commit.
 
 | Level | Outline | Area | Sign-off's die_area_um2 |
 |---|---|---|---|
-| tau_tile | 52.272 x 103.68 um | 5,419.6 um2 | 5,419.6 (run tile-signoff-1) |
-| bisque_tf | 497.232 x 205.74 um | 102,300.5 um2 | not run yet |
+| tau_tile | 52.272 x 103.68 um | 5,419.6 um2 | 5,419.56 (run tile-signoff-4) |
+| bisque_tf | 497.232 x 205.74 um | 102,300.5 um2 | not yet reported: the top has no sign-off run |
 
 ## Status
 
@@ -110,38 +118,44 @@ Closed:
   coverage above 90%. The mutation runs pass, and each surviving mutant was
   shown by reasoning and a random comparison to make no difference at the
   ports for legal inputs.
-- Both levels placed with no routing overflow, the tile within 3.6 ps of the
-  period and the top with 43.8 ps to spare, and the phi wrap within one cycle
-  flat through the eight placed tiles in both directions.
-- The tile through clock tree, routing (no violation), GDS and a full
-  sign-off run. Placement, grid, routing, DRC (on the 36 of 66 windows that
-  the command drew), LVS by tracing, equivalence, gate simulation,
-  crossings, power and IR pass there.
-- The early sign-off of both levels, the floorplan and scan check, and the
-  project's own checks, each shown failing on a planted fault. The reset
-  simulation, the scan shift through every chain and the latency pass.
+- The tile, rebuilt from its RTL to GDS by `make signoff`, with a buffer on
+  every switching port. Its sign-off (run tile-signoff-4) is OPEN with 25
+  checks passing, among them placement, grid, routing, DRC (on the 36 of 66
+  windows that the command drew), LVS by tracing, equivalence, gate
+  simulation, crossings, electrical, power and IR. Only slack is open, and
+  runs/signoff.csv holds the run's figures.
+- The top placed with no routing overflow and +4.2 ps of setup, its eight
+  tile clock pins on one balanced tree at one arrival, and its scan chains
+  reordered by clock leaf after the tree.
+- The project's own checks, each shown failing on a planted fault. The reset
+  simulation, the scan shift through every chain and the latency pass
+  (runs/own_checks.rst).
 
-Open (signoff/pending lists every open sign-off item with its figure):
+Open (signoff/pending lists every open sign-off item of the tile with its
+figure):
 
-- The tile's exchange inputs miss hold by up to 98.8 ps at FF against the
+- The top has no routed database, GDS or sign-off run. Its detailed route
+  (run top-route-2, 62,000 cells) ended its first iteration with 19,693
+  violations after 69 minutes at 8 threads and was stopped, because the
+  remaining iterations and the top's sign-off did not fit in this pass. The
+  top's die_area_um2, power, IR drop from the bumps, DRC and LVS are
+  therefore not measured, and `make signoff` has not yet run to its end.
+- The tile's exchange inputs miss hold by up to 90.1 ps at FF against the
   -70 ps input budget, which is about 20 ps short of what the routed tile
-  needs (runs/exchange_hold.rst). Flat timing with the real neighbour clocks
-  reads -34 ps at worst.
-- Skew over all core flops is 188.6 ps against 100 ps. The top's own tree
-  spreads its flops by 183 ps and the tiles' trees each exceed their 30 ps
-  share. The top's hold repair stops at its buffer limit with 128 ps left.
-- The tile misses setup on `west_tower_out[0]` by 17 ps and on one scan input
-  by 0.4 ps, has 114 ports without a port buffer, and is at 70.2% utilization
-  after the clock tree and hold repair.
-- The top has no routed database, GDS or sign-off run yet. Its global route
-  has no overflow, setup +3.1 ps and hold -140.3 ps, and its detailed route
-  left 18,384 violations after the first of its iterations and did not
-  finish in this pass (run top-route-1). The top's power, IR drop from the
-  bumps, DRC and LVS are therefore not measured.
+  needs (runs/exchange_hold.rst), and 17 exchange outputs miss their output
+  budget at SS by up to 29.7 ps.
+- Skew. The top's register tree spreads its flops by about 95 ps (1% to
+  99%) before repair, against the top's 50 ps share: the tree builder puts
+  the 93 clock gates on a tree of their own, and the leaves of the
+  south-west corner trail along the die's edge up to 506 ps
+  (runs/top_clock_tree.rst). The tiles' trees exceed their 30 ps share.
+- The top's hold repair stops at its buffer limit (11,695 hold cells, -91.6 ps left at FF), with the
+  tower inputs of the west streams and scan shift paths between branches
+  left. Its hold buffers take 8.01% of the cell area after the tree.
+- The tile is at 70.2% utilization after the tree and hold repair, against
+  62% planned.
 - Four of the tile's `scan_out` bits are unknown after reset, because their
   chains end on registers without a reset.
 - One surviving mutant of the top and three of the tile, each shown to make
   no difference at the ports for any legal input by a random comparison, not
   a proof (runs/mutants_baseline.rst).
-- `make signoff` has not yet run from a clean checkout to the end, and
-  runs/signoff.csv holds no recorded run.
