@@ -39,7 +39,7 @@ TILE_EARLY_VIEWS := $(TILE)/views_early/tau_tile.lef $(TILE)/views_early/tau_til
 # takes the routed tile's views from its clock tree on
 TOP_EARLY_ENV := $(TOP_ENV) BLOCK_VIEWS=views_early
 
-.PHONY: help macro-libs bumps pictures signoff tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-place-global \
+.PHONY: help macro-libs bumps pictures pictures-routed signoff tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-place-global \
   tile-place tile-cts tile-route tile-final tile-views tile-views-early top-synth top-scan top-floorplan \
   top-macros top-pdn top-pins top-place-global top-place top-cts top-route top-final \
   wrap-timing ci ci-flow ci-flow-fault check-floorplan synthesize
@@ -221,15 +221,19 @@ wrap-timing: top-place
 bumps: top-pdn
 	$(TOP_EARLY_ENV) $(OPENROAD) flow/signoff/bump_sources.tcl
 
-# Draw the routed levels, and shrink the pictures for the documents
-pictures: tile-place top-place tile-final top-final
+# Shrink the placement pictures for the documents
+pictures: tile-place top-place
+	mkdir -p doc/images
+	convert $(TILE)/layout_place.png -resize 360x -colors 64 doc/images/tau_tile_placed.png
+	convert $(TOP)/layout_place.png -resize 900x -colors 64 doc/images/bisque_tf_placed.png
+
+# Draw the routed levels for the documents
+pictures-routed: tile-final top-final
 	$(STAGE) $(TILE)/layout_final.png "$(TILE)/final.odb $(SCRIPTS)/image.tcl" \
 	  $(TILE_ENV) IMAGE_STAGE=final $(OPENROAD_IMAGE) $(SCRIPTS)/image.tcl
 	$(STAGE) $(TOP)/layout_final.png "$(TOP)/final.odb $(SCRIPTS)/image.tcl" \
 	  $(TOP_ENV) IMAGE_STAGE=final $(OPENROAD_IMAGE) $(SCRIPTS)/image.tcl
 	mkdir -p doc/images
-	convert $(TILE)/layout_place.png -resize 360x -colors 64 doc/images/tau_tile_placed.png
-	convert $(TOP)/layout_place.png -resize 900x -colors 64 doc/images/bisque_tf_placed.png
 	convert $(TILE)/layout_final.png -resize 360x -colors 64 doc/images/tau_tile_routed.png
 	convert $(TOP)/layout_final.png -resize 900x -colors 64 doc/images/bisque_tf_routed.png
 

@@ -11,12 +11,14 @@ tables).
 
 ![Placed bisque_tf](doc/images/bisque_tf_placed.png)
 
-The picture shows the placed top (497.232 x 205.74 um) from the run top-place
-in runs/README.rst: the eight tiles in phi order along the north edge, each
-alignment buffer under its tile with the feeder logic west of it, the four
-calibration tables at the east end, the tower pins on the south edge, APB and
-scan on the west and the frame output on the east. `make pictures` writes it
-and the tile's (doc/images/tau_tile_placed.png) from the placement stages.
+The picture shows the placed top (497.232 x 205.74 um) from the run
+top-place-2 in runs/README.rst: the eight tiles in phi order along the north
+edge, each alignment buffer under its tile with the feeder logic west of it,
+the four calibration tables at the east end, the tower pins on the south
+edge, APB and scan on the west and the frame output on the east. `make
+pictures` writes it and the placed tile (doc/images/tau_tile_placed.png),
+and `make pictures-routed` the routed levels. The routed tile of run
+tile-route-2 is in doc/images/tau_tile_routed.png.
 
 ## Documents
 
@@ -51,7 +53,7 @@ The project needs these tools on the path:
 | `make check-floorplan` | Both placed levels held to the floorplan and scan targets |
 | `make wrap-timing` | Both phi-wrap directions timed flat through the eight placed tiles |
 | `make tile-final`, `make top-final` | Clock tree, routing, fill, final database and GDS of a level; `make tile-views` writes the tile's LEF and one Liberty file a corner from its routed database |
-| `make signoff` | Both levels to GDS, `signoff run` on the tile and then the top, and `make own-checks`, outside CI |
+| `make signoff` | Both levels to GDS, `signoff run` on the tile (beside the top's build) and then the top, and `make own-checks`, outside CI; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
 | `make own-checks` | The project's own checks: four-state reset simulation, scan shift through every chain, flat timing, skew over all core flops, hold-buffer area, SLVT share, utilization and latency (`make check-selftest` shows each failing on a planted fault) |
 
 Each flow stage saves a database under `build/LEVEL/` and reruns only when
