@@ -539,6 +539,17 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - own_checks.rst
+   * - top-route-3
+     - bc1fb95, data of top-cts-3
+     - bisque_tf
+     - global route with setup repair; detailed route not run
+     - -18.6
+     - -64.7
+     - -132.2
+     - 0
+     -
+     -
+     - top_clock_tree.rst
 
 Records
 -------

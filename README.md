@@ -85,7 +85,8 @@ clocks at placement), and hold at FF.
 | Tile utilization | 62% | 63% placed, 70.2% routed | | tile-place-2, own-checks-2 |
 | Hold-buffer area | under 8% | 5.3% | 8.01% after the tree | own-checks-2 |
 | SLVT share | at most 35% | 18.3% | 13.2% after the tree | own-checks-2 |
-| Global-route overflow | 0 | 0 | 0 | tile-route-2, top-route-2 |
+| Worst setup slack, global route | 0 | -23.2 ps | -18.6 ps (scan outputs of tiles 6 and 7) | tile-route-2, top-route-3 |
+| Global-route overflow | 0 | 0 | 0 | tile-route-2, top-route-3 |
 | Routing violations | 0 | 0 | 19,693 after the first of the router's iterations, not finished | tile-route-2, top-route-2 |
 | Bench | bit-exact frames in every run | | 10 of 10 runs | top-bench-4 |
 | Coverage | 90% of lines and branches | pass | pass | tile-signoff-4, ci-4 |
