@@ -150,3 +150,21 @@ same scratch runs as above, with the hold misses counted before repair:
 The first two orders sent the chain across the die between far leaves, and
 those hops missed setup by up to 286 ps in the functional mode. Runs of 48
 keep the hops short and leave setup as it was.
+
+In the flow, the tree stage with the reordered chains (run top-cts-3) ended
+at -1.7 ps of setup and -91.6 ps of hold, against -1.8 ps and -112.7 ps
+before the reorder (top-cts-2). Hold repair still stopped at its buffer
+limit (RSZ-0060) after 11,695 cells, 8.01% of the cell area, so the order
+moved the worst miss but not the count of hold cells. The tower inputs and
+the south-west corner's late leaves remain the cause to remove next.
+
+Detailed route
+--------------
+
+Run top-route-2 (the tree of top-cts-2) ended the router's first iteration
+with 19,693 violations after 69 minutes at 8 threads, 26% of that time
+beside the tile's sign-off, and was stopped there. The global route under
+it had no overflow and used 12% of the routing resources, so the violations
+are not from crowding across the die. The router writes its report of
+violation types every fifth iteration, so none was written, and the types
+are not known.
