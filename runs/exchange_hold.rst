@@ -96,3 +96,113 @@ wrap, which ends in the same receive registers, and the flat wrap on the
 placed levels had 204.2 ps before skew, derates and hold cells. If the flow
 cannot close both, the tile's edge link needs an RTL change, such as a
 neighbour path launched half a cycle later with the wrap on ports of its own.
+
+Study with the balanced tile tree
+---------------------------------
+
+Once the top clocked its eight tile pins from one balanced tree
+(top_clock_tree.rst), the 50 ps that the -70 ps input minimum keeps between
+neighbouring tile clock pins became the lever to study. Nine scratch runs
+rebuilt the tile's tree from its placement of run tile-place-2 with copies
+of the flow of commit b018497, and timed SS and FF in sessions of their own
+with placement parasitics. None was routed or signed off, and none is in
+the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS at SS (ps)
+     - Inputs' own setup at SS (ps)
+     - Exchange hold at FF (ps)
+     - Exchange hold at SS (ps)
+     - Cells
+   * - r0
+     - none (tile-cts-2, timed again)
+     - -20.1
+     - 53.4
+     - -82.1
+     - -31.7
+     - 22,360
+   * - r1
+     - input minimum -50 ps
+     - -15.4
+     - 23.8
+     - -50.5
+     - 12.8
+     - 22,471
+   * - r8
+     - input minimum -35 ps
+     - -15.3
+     - 1.3
+     - -23.5
+     - 43.1
+     - 22,576
+   * - r2
+     - clock chains for the link registers
+     - -2.4
+     - 2.4
+     - -37.4
+     - 4.8
+     - 22,599
+   * - r3
+     - SLVT hold cells on the exchange inputs
+     - -15.7
+     - 52.7
+     - -73.1
+     - -29.3
+     - 22,586
+   * - r4
+     - -50 ps, chains and SLVT hold cells
+     - -6.1
+     - -5.3
+     - +3.9
+     - +44.1
+     - 23,006
+   * - r5
+     - -35 ps, chains and SLVT hold cells
+     - -1.8
+     - 9.4
+     - +7.0
+     - +32.6
+     - 22,850
+   * - r6
+     - -35 ps and chains
+     - -2.4
+     - 1.8
+     - +4.1
+     - +51.0
+     - 22,653
+   * - r7
+     - -35 ps and SLVT hold cells
+     - -13.3
+     - -4.6
+     - -8.2
+     - +54.8
+     - 22,921
+
+The link registers shared ordinary leaves of the tile's tree in its
+south-west corner, where the receive registers sat up to 19.6 ps after the
+tile's mean at FF and the send registers launched late at SS, which is the
+setup miss on ``west_tower_out[1]``. The clock chains of runs r2 and r4 to
+r6 take the link registers off those leaves: eight chains (receive and send,
+west and east, two halves each, 27 registers a chain) of 20 clock cells in
+all. The receive chains are tapped four levels below the root and start
+with RVT cells, so those registers lead the mean by 12 to 24 ps at FF and 4
+to 20 ps at SS. The send chains are tapped six levels down and stay within
+9 ps of the mean. Every link register stays within the 30 ps that sign-off
+allows port registers, and the tile's flops then spread over 49.4 ps at FF
+against 39.5 ps before.
+
+Only the input minimum and the chains together closed the exchange hold at
+both corners with setup above -5 ps. Run r6 keeps 1.8 ps of setup on the
+exchange inputs, which is the wrap's share at the receiving tile, and r5
+keeps 9.4 ps for 197 more cells. The -35 ps minimum leaves 15 ps between
+neighbouring tile clock pins after routing and 20 ps for flat analysis,
+which the top's balanced tile tree must then be shown to hold. Not measured
+in these runs: routing and the hold repair after global route, sign-off,
+the TT corner, clock slew, the other port registers' offsets, the wrap's
+own minimums (which come from the same 70 ps) and the flat wrap at the top.
+In runs r3 and r7 a scan path into ``u_row_input.input_row[14]`` lost about
+8 ps of setup at SS, for a reason not found.
