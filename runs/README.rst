@@ -550,6 +550,17 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - top_clock_tree.rst
+   * - ci-5
+     - 6612962
+     - both
+     - CI in a clean clone with an empty HOME, 10 of 10 checks in 21 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -561,7 +572,8 @@ Records
   and the surviving mutants
 - tile_backend.rst: the tile's first pass through the clock tree, routing and
   sign-off
-- exchange_hold.rst: why the exchange inputs miss hold, and what was tried
+- exchange_hold.rst: why the exchange inputs miss hold, what was tried, and
+  the study with the balanced tile tree
 - own_checks.rst: the first runs of the project's own checks, and their faults
 - port_buffers.rst: a scratch trial of port buffers in the tile
 - top_clock_tree.rst: the top's tree, its tile clock tree, where its hold

@@ -46,6 +46,29 @@ estimate_parasitics -placement
 source flow/bisque_tf/scan_reorder.tcl
 estimate_parasitics -placement
 
+# List the buffers below a clock net, each with its output net, place and arrival at SS
+proc clock_taps {root} {
+  set taps {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUFx*_ASAP7_75t_* [[$buffer getMaster] getName]]} {
+        continue
+      }
+      set output [[$buffer findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend nets $output
+      lassign [[$buffer findITerm Y] getAvgXY] found x y
+      lappend taps [list $buffer $output $x $y [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]]
+    }
+  }
+  return $taps
+}
+
 # Hang each memory on its own clock's tree through a chain of buffers of its own, so that the
 # wire to the pin loads no branch of the tree. The chain starts at a tree buffer whose
 # output leads the flops' mean arrival at SS by the lead wanted, less the chain's delay, taken
@@ -62,26 +85,12 @@ if {[llength $detached]} {
 
     # Pick the tap whose arrival and chain come closest to the arrival wanted
     set best {}
-    set nets [list $root]
-    while {[llength $nets]} {
-      set nets [lassign $nets net]
-      foreach iterm [$net getITerms] {
-        set buffer [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUFx*_ASAP7_75t_* [[$buffer getMaster] getName]]} {
-          continue
-        }
-        set output [[$buffer findITerm Y] getNet]
-        if {$output eq "NULL"} {
-          continue
-        }
-        lappend nets $output
-        lassign [[$buffer findITerm Y] getAvgXY] found tap_x tap_y
-        set stages [expr {max(1, int(ceil((abs($tap_x - $x) + abs($tap_y - $y)) / 60000.0)))}]
-        set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
-        set miss [expr {abs($arrival + 31.0 * $stages - $wanted)}]
-        if {$best eq "" || $miss < [lindex $best 0]} {
-          set best [list $miss $output $tap_x $tap_y $stages]
-        }
+    foreach tap [clock_taps $root] {
+      lassign $tap buffer output tap_x tap_y arrival
+      set stages [expr {max(1, int(ceil((abs($tap_x - $x) + abs($tap_y - $y)) / 60000.0)))}]
+      set miss [expr {abs($arrival + 31.0 * $stages - $wanted)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $output $tap_x $tap_y $stages]
       }
     }
 
@@ -162,27 +171,15 @@ if {[llength $tiles]} {
   set tree_delay 0.0
   for {set pass 0} {$pass < 2} {incr pass} {
     set best {}
-    set nets [list $tile_root]
-    while {[llength $nets]} {
-      set nets [lassign $nets net]
-      foreach iterm [$net getITerms] {
-        set buffer [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUFx*_ASAP7_75t_* [[$buffer getMaster] getName]] ||
-            [string match tile_clock* [$buffer getName]] || [string match macro_clock* [$buffer getName]]} {
-          continue
-        }
-        set output [[$buffer findITerm Y] getNet]
-        if {$output eq "NULL"} {
-          continue
-        }
-        lappend nets $output
-        lassign [[$buffer findITerm Y] getAvgXY] found tap_x tap_y
-        set stages [expr {int(ceil((abs($tap_x - $root_x) + abs($tap_y - $root_y)) / 60000.0))}]
-        set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
-        set miss [expr {abs($arrival + 31.0 * $stages + $tree_delay - $wanted)}]
-        if {$best eq "" || $miss < [lindex $best 0]} {
-          set best [list $miss $buffer $output $tap_x $tap_y $stages]
-        }
+    foreach tap [clock_taps $tile_root] {
+      lassign $tap buffer output tap_x tap_y arrival
+      if {[string match tile_clock* [$buffer getName]] || [string match macro_clock* [$buffer getName]]} {
+        continue
+      }
+      set stages [expr {int(ceil((abs($tap_x - $root_x) + abs($tap_y - $root_y)) / 60000.0))}]
+      set miss [expr {abs($arrival + 31.0 * $stages + $tree_delay - $wanted)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $buffer $output $tap_x $tap_y $stages]
       }
     }
 

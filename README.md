@@ -65,8 +65,9 @@ Makefile pins, because results repeat exactly only at a fixed thread count.
 
 The run behind each figure is named in the last column and listed, with its
 commit, in runs/README.rst. The figures come from the flow at commits b018497
-to bc1fb95 on the RTL of cd9a677. CI last passed on commit 00e8725 (run
-ci-4). Timing is at SS with 5% OCV and 28 ps of setup uncertainty (ideal
+to bc1fb95 on the RTL of cd9a677. CI last passed on commit 6612962 (run
+ci-5), and later commits change only runs/, the README and the
+Makefile's help text. Timing is at SS with 5% OCV and 28 ps of setup uncertainty (ideal
 clocks at placement), and hold at FF.
 
 | Target | Limit | tau_tile | bisque_tf | Run |
@@ -89,7 +90,7 @@ clocks at placement), and hold at FF.
 | Global-route overflow | 0 | 0 | 0 | tile-route-2, top-route-3 |
 | Routing violations | 0 | 0 | 19,693 after the first of the router's iterations, not finished | tile-route-2, top-route-2 |
 | Bench | bit-exact frames in every run | | 10 of 10 runs | top-bench-4 |
-| Coverage | 90% of lines and branches | pass | pass | tile-signoff-4, ci-4 |
+| Coverage | 90% of lines and branches | pass | pass | tile-signoff-4, ci-5 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 30 of 30, 19 of 20 | tile-signoff-4, top-mutants-3 |
 
 Run own-checks-2 is `checks/metrics.sh` on the routed tile of run
@@ -145,8 +146,11 @@ figure):
   therefore not measured, and `make signoff` has not yet run to its end.
 - The tile's exchange inputs miss hold by up to 90.1 ps at FF against the
   -70 ps input budget, which is about 20 ps short of what the routed tile
-  needs (runs/exchange_hold.rst), and 17 exchange outputs miss their output
-  budget at SS by up to 29.7 ps.
+  needs, and 17 exchange outputs miss their output budget at SS by up to
+  29.7 ps. Scratch runs of the tile's tree closed both at the clock-tree
+  stage with a -35 ps input minimum, which the top's balanced tile tree
+  allows, and clock chains of their own for the link registers; that change
+  is not in the flow yet (runs/exchange_hold.rst).
 - Skew. The top's register tree spreads its flops by about 95 ps (1% to
   99%) before repair, against the top's 50 ps share: the tree builder puts
   the 93 clock gates on a tree of their own, and the leaves of the
