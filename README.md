@@ -66,8 +66,9 @@ Makefile pins, because results repeat exactly only at a fixed thread count.
 The run behind each figure is named in the last column and listed, with its
 commit, in runs/README.rst. The figures come from the flow at commits b018497
 to bc1fb95 on the RTL of cd9a677. CI last passed on commit 6612962 (run
-ci-5), and later commits change only runs/, the README and the
-Makefile's help text. Timing is at SS with 5% OCV and 28 ps of setup uncertainty (ideal
+ci-5). Later commits change only runs/, the README, the Makefile's
+help text and the top's tree script, whose tap search became one procedure
+(a scratch run picked the same taps); CI runs none of the tree stage. Timing is at SS with 5% OCV and 28 ps of setup uncertainty (ideal
 clocks at placement), and hold at FF.
 
 | Target | Limit | tau_tile | bisque_tf | Run |
