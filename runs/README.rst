@@ -561,6 +561,50 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - top-cts-refeed
+     - scratch copy of the tree stage of 27819fe on top-place-2, late leaves re-fed
+     - bisque_tf
+     - tree only, no repair
+     - -17.5
+     -
+     - -87.3
+     -
+     -
+     -
+     - top_clock_tree.rst
+   * - top-cts-balance
+     - as top-cts-refeed, clock gates re-fed too
+     - bisque_tf
+     - tree only, no repair
+     - -12.8
+     -
+     - -80.5
+     -
+     -
+     -
+     - top_clock_tree.rst
+   * - top-cts-refeed-repair
+     - as top-cts-refeed, with the stage's repairs
+     - bisque_tf
+     - clock tree, hold repair at its buffer limit (11,698 hold cells)
+     - -1.3
+     - -1.6
+     - -38.4
+     -
+     -
+     - 10,656
+     - top_clock_tree.rst
+   * - top-cts-refeed-hb
+     - scratch copy of the tree stage as committed after 27819fe, delay cells for hold
+     - bisque_tf
+     - clock tree, hold closed with 7,314 delay cells
+     - -2.1
+     - -2.1
+     - -0.7
+     -
+     -
+     - 10,797
+     - top_clock_tree.rst
 
 Records
 -------

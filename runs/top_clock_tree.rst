@@ -158,6 +158,86 @@ limit (RSZ-0060) after 11,695 cells, 8.01% of the cell area, so the order
 moved the worst miss but not the count of hold cells. The tower inputs and
 the south-west corner's late leaves remain the cause to remove next.
 
+Late leaves and delay cells
+---------------------------
+
+The ten late leaves of the south-west corner hang on one net of 110 um along
+the die's south edge, driven by a wire buffer (``wire4912``) of the tree
+builder's net repair. The builder stops splitting a branch once it has 15
+sinks or fewer (CTS-0032), however far apart they lie, and the corner holds
+few registers, so one branch spans it. The tree stage now re-feeds every leaf
+whose input arrives more than 20 ps after the median leaf. Neighbouring late
+leaves (four at most within 40 um) share a chain of ``BUFx24`` from the tree
+buffer whose arrival and chain come closest to the median, and each chain is
+laid a second time with the stage delay measured on it. The wire buffer that
+loses its loads is removed.
+
+Hold repair also gets the delay cells ``HB1xp67`` to ``HB4xp67``, which the
+platform's dont-use list bars together with the other weak cells.
+
+Scratch runs on the placed top of top-place-2 with the tile views of
+tile-route-2, at 4 threads. Run top-cts-refeed built the tree only. Runs
+top-cts-refeed-repair and top-cts-refeed-hb ran the whole tree stage with
+its repairs. The first two used an earlier form of the re-feed script, whose
+chains end at the leaves rather than start at the tap, and top-cts-refeed-hb
+used the script as committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Latest flop (ps)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+     - Hold cells
+     - Hold-cell area
+   * - top-cts-reorder3, tree only
+     - 506.5
+     - -10.3
+     - -132.8
+     - -124,086
+     -
+     -
+   * - top-cts-refeed, tree only
+     - 463.4
+     - -17.5
+     - -87.3
+     - -110,524
+     -
+     -
+   * - top-cts-3, after repair (in the flow)
+     -
+     - -1.7
+     - -91.6
+     -
+     - 11,695 (limit)
+     - 8.01%
+   * - top-cts-refeed-repair, after repair
+     -
+     - -1.3
+     - -38.4
+     -
+     - 11,698 (limit)
+     -
+   * - top-cts-refeed-hb, after repair
+     -
+     - -2.1
+     - -0.7
+     -
+     - 7,314
+     - 6.91%
+
+Re-feeding moved the latest free flop from 506.5 to 463.4 ps, and the ten
+leaves' inputs now arrive within 12 ps of the median. Together with the delay
+cells, hold repair ends clean at its 6 ps margin, with 37% fewer hold cells
+and 59,823 cells in all against 61,788. The gated flops still spread from
+386 to 468 ps (1% to 99%), since the clock gates keep the tree of their own;
+a scratch run that re-fed the clock gates too (top-cts-balance) broke up in
+its correction passes, and its hold TNS grew to -154,821 ps, so it is not in
+the flow. None of these runs was routed, and the delay cells have not yet
+been through the detailed router or sign-off.
+
 Detailed route
 --------------
 

@@ -69,6 +69,154 @@ proc clock_taps {root} {
   return $taps
 }
 
+# Lay a chain of BUFx24 on the straight line from a tap to a point, the first buffer at the
+# tap, and return the chain's output net
+proc lay_chain {prefix net from_x from_y to_x to_y stages} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set driver [odb::dbInst_create $block $master ${prefix}_$stage]
+    [$driver findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_${stage}_out]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    set fraction [expr {double($stage) / $stages}]
+    $driver setLocation [expr {int($from_x + $fraction * ($to_x - $from_x))}] \
+      [expr {int($from_y + $fraction * ($to_y - $from_y))}]
+    $driver setPlacementStatus PLACED
+  }
+  return $net
+}
+
+# Remove the cells and nets of a chain
+proc remove_chain {prefix} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match ${prefix}_* [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Pick the tree buffer whose arrival plus a chain to a point comes closest to the arrival
+# wanted there, skipping buffers whose names match a pattern
+proc pick_tap {root x y wanted stage_delay skip} {
+  set best {}
+  foreach tap [clock_taps $root] {
+    lassign $tap buffer output tap_x tap_y arrival
+    if {[regexp $skip [$buffer getName]]} {
+      continue
+    }
+    set stages [expr {max(1, int(ceil((abs($tap_x - $x) + abs($tap_y - $y)) / 60000.0)))}]
+    set miss [expr {abs($arrival + $stage_delay * $stages - $wanted)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $output $tap_x $tap_y $stages $arrival [$buffer getName]]
+    }
+  }
+  return $best
+}
+
+# Re-feed the late leaves. The tree builder stops splitting a branch at 15 sinks however far
+# apart they lie, so the sparse south-west corner hung ten leaves on one 110 um net along the
+# die's edge, up to 80 ps after the median leaf, and with them the capture registers of the
+# west tower inputs. Each leaf more than 20 ps after the median gets, with its neighbours, a
+# chain of its own from the tree buffer that comes closest to the median. The estimate of
+# 31 ps a stage is then replaced by the stage delay measured on each chain, twice at most.
+set clock_root [[$block findBTerm clk] getNet]
+set leaves {}
+foreach tap [clock_taps $clock_root] {
+  set buffer [lindex $tap 0]
+  if {[string match clkbuf_leaf_* [$buffer getName]]} {
+    lappend leaves [list $buffer [lindex $tap 2] [lindex $tap 3] \
+      [get_property [get_pins [$buffer getName]/A] arrival_max_rise]]
+  }
+}
+set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 3}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set late {}
+foreach leaf $leaves {
+  if {[lindex $leaf 3] > $median + 20.0} {
+    lappend late $leaf
+  }
+}
+puts [format "Leaves: %d, median input arrival %.1f ps, %d more than 20 ps later" \
+  [llength $leaves] $median [llength $late]]
+
+# Group the late leaves along the edge, four at most within 40 um
+set groups {}
+set group {}
+foreach leaf [lsort -integer -index 1 $late] {
+  if {[llength $group] && ([llength $group] == 4 || [lindex $leaf 1] - [lindex $group 0 1] > 40000
+      || abs([lindex $leaf 2] - [lindex $group 0 2]) > 40000)} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $leaf
+}
+if {[llength $group]} {
+  lappend groups $group
+}
+
+# Lay a chain for each group, then lay it again with its measured stage delay
+set skip {^(clkbuf_leaf_|wire|leaf_clock_feed_)}
+set leaf_feeds {}
+foreach group $groups {
+  set x [expr {[::tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 1}]] / [llength $group]}]
+  set y [expr {[::tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 2}]] / [llength $group]}]
+  lappend leaf_feeds [list leaf_clock_feed_[llength $leaf_feeds] $group $x $y 31.0]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set next {}
+  foreach feed $leaf_feeds {
+    lassign $feed prefix group x y stage_delay
+    remove_chain $prefix
+    lassign [pick_tap $clock_root $x $y $median $stage_delay $skip] miss net tap_x tap_y stages arrival
+    set net [lay_chain $prefix $net $tap_x $tap_y $x $y $stages]
+    foreach leaf $group {
+      set pin [[lindex $leaf 0] findITerm A]
+      $pin disconnect
+      $pin connect $net
+    }
+    lappend next [list $prefix $group $x $y $stage_delay $arrival $stages]
+  }
+
+  # Drop the wire buffers that lost every load
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {[string match wire* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+        && [llength [[$output getNet] getITerms]] == 1} {
+      set net [$output getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # Measure each chain and correct its stage delay
+  estimate_parasitics -placement
+  set leaf_feeds {}
+  set again 0
+  foreach feed $next {
+    lassign $feed prefix group x y stage_delay arrival stages
+    set latest [tcl::mathfunc::max {*}[lmap leaf $group {
+      get_property [get_pins [[lindex $leaf 0] getName]/A] arrival_max_rise}]]
+    puts [format "  %s pass %d: %d leaves at (%.1f, %.1f), %d buffers, leaves at %.1f ps" \
+      $prefix $pass [llength $group] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $stages $latest]
+    if {abs($latest - $median) > 6.0} {
+      set stage_delay [expr {($latest - $arrival) / $stages}]
+      set again 1
+    }
+    lappend leaf_feeds [list $prefix $group $x $y $stage_delay]
+  }
+  if {!$again || $pass == 1} {
+    break
+  }
+}
+
 # Hang each memory on its own clock's tree through a chain of buffers of its own, so that the
 # wire to the pin loads no branch of the tree. The chain starts at a tree buffer whose
 # output leads the flops' mean arrival at SS by the lead wanted, less the chain's delay, taken
@@ -77,37 +225,18 @@ proc clock_taps {root} {
 if {[llength $detached]} {
   set mean [mean_clock_arrival clk slow]
   puts [format "Flop mean arrival %.1f ps" $mean]
-  set feed [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
   set index 0
   foreach {inst root lead} $detached {
     set wanted [expr {$mean - $lead}]
     lassign [[$inst findITerm clk] getAvgXY] found x y
 
     # Pick the tap whose arrival and chain come closest to the arrival wanted
-    set best {}
-    foreach tap [clock_taps $root] {
-      lassign $tap buffer output tap_x tap_y arrival
-      set stages [expr {max(1, int(ceil((abs($tap_x - $x) + abs($tap_y - $y)) / 60000.0)))}]
-      set miss [expr {abs($arrival + 31.0 * $stages - $wanted)}]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $output $tap_x $tap_y $stages]
-      }
-    }
+    set best [pick_tap $root $x $y $wanted 31.0 {^$}]
 
     # Lay the chain on the straight line from the tap to the pin
     lassign $best miss net tap_x tap_y stages
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      set driver [odb::dbInst_create $block $feed macro_clock_feed_$index]
-      [$driver findITerm A] connect $net
-      set net [odb::dbNet_create $block macro_clock_$index]
-      $net setSigType CLOCK
-      [$driver findITerm Y] connect $net
-      set fraction [expr {($stage - 1.0) / $stages}]
-      $driver setLocation [expr {int($tap_x + $fraction * ($x - $tap_x))}] \
-        [expr {int($tap_y + $fraction * ($y - $tap_y))}]
-      $driver setPlacementStatus PLACED
-      incr index
-    }
+    set net [lay_chain macro_clock_feed_$index $net $tap_x $tap_y $x $y $stages]
+    incr index
     [$inst findITerm clk] connect $net
     lappend feeds [list $inst $wanted $stages]
   }
@@ -184,28 +313,9 @@ if {[llength $tiles]} {
     }
 
     # Lay the feed on the straight line from the tap to the root
-    foreach inst [$block getInsts] {
-      if {[string match tile_clock_feed_* [$inst getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    foreach net [$block getNets] {
-      if {[string match tile_clock_feed_* [$net getName]]} {
-        odb::dbNet_destroy $net
-      }
-    }
+    remove_chain tile_clock_feed
     lassign $best miss tap net tap_x tap_y stages
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set driver [odb::dbInst_create $block $buffer_master tile_clock_feed_$stage]
-      [$driver findITerm A] connect $net
-      set net [odb::dbNet_create $block tile_clock_feed_${stage}_out]
-      $net setSigType CLOCK
-      [$driver findITerm Y] connect $net
-      set fraction [expr {double($stage) / $stages}]
-      $driver setLocation [expr {int($tap_x + $fraction * ($root_x - $tap_x))}] \
-        [expr {int($tap_y + $fraction * ($root_y - $tap_y))}]
-      $driver setPlacementStatus PLACED
-    }
+    set net [lay_chain tile_clock_feed $net $tap_x $tap_y $root_x $root_y $stages]
     $tree_input disconnect
     foreach iterm [$feed_net getITerms] { $iterm disconnect }
     $tree_input connect $net
@@ -223,4 +333,8 @@ if {[llength $tiles]} {
 }
 
 # Hold repair
+# Free the delay cells (HB1xp67 to HB4xp67), which the platform's dont-use list bars with the
+# other weak cells. With buffers alone, repair stopped at its limit of 11,695 cells with 90 ps
+# of hold left, and with the delay cells it closed hold with 7,314.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set hold_repair {-hold_margin 6}
