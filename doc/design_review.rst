@@ -172,12 +172,15 @@ fixed plan. The last column names the test or run that covers the case, with
        allow up to 100 ps between neighbouring tiles' registers, so a clock
        tree within its shares can fail hold on the exchange at FF.
      - high
-     - The exchange inputs are hold-fixed against the whole 100 ps at FF: a
-       -70 ps minimum input delay between the tiles' mean clock arrivals, plus
-       the tile's own register offsets, which its clocked timing sees. The
-       slow-corner delay of those hold cells is counted in the wrap's
-       one-cycle budget, which must be met before the tile is frozen (the
-       specification, Wrap budget).
+     - The exchange inputs are hold-fixed at FF for a -35 ps minimum input
+       delay between the tiles' mean clock arrivals, plus the tile's own
+       register offsets, which its clocked timing sees. The 35 ps is 15 ps
+       between neighbouring tile clock pins, which the top's balanced tile
+       tree must hold after routing, and the 20 ps flat share. The tile
+       clocks its receive registers about 20 ps ahead of its mean on clock
+       chains of their own. The slow-corner delay of those hold cells is
+       counted in the wrap's one-cycle budget, which must be met before the
+       tile is frozen (the specification, Wrap budget).
      - Tile sign-off and flat timing script, exchange hold at FF and both wrap
        directions at SS with the hold cells in place. The tile misses hold
        on the exchange inputs by 90.1 ps against the budget (run

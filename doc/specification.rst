@@ -910,14 +910,18 @@ The 100 ps of skew allowed over all core flops is shared between the levels.
 
 Added up, the shares allow 30 + 50 + 30 = 110 ps between the registers of two
 neighbouring tiles, more than the limit, so only the 100 ps limit bounds that
-skew. The exchange inputs are therefore hold-fixed in the tile against 100 ps
-at FF. The fix is made once and lands in all eight copies. In the tile's
-constraints the 100 ps appears in two parts. A minimum input delay of -70 ps
-covers the 50 ps and 20 ps shares between the two tiles' mean clock arrivals,
-and the tile's own timing with its clock tree sees how far its send and receive
-registers sit from that mean (the 30 ps share) at their real values (Bisque-TF
-constraints, Neighbour exchange and the hold margin). The table below takes the
-worst register pair, with the whole 100 ps against it.
+skew. Two neighbouring tiles need far less than the 50 ps share, because the
+top clocks all eight tile clock pins from one balanced tree at one arrival.
+The exchange hold is fixed in the tile, once for all eight copies, and the
+tile's constraints take the skew in two parts. A minimum input delay of
+-35 ps covers 15 ps between the mean clock arrivals of neighbouring tiles,
+which the routed top must hold, and the 20 ps share of the flat analysis. The
+tile's own timing with its clock tree sees how far its send and receive
+registers sit from its mean (the 30 ps share) at their real values, and the
+tile's tree clocks the receive registers about 20 ps ahead of that mean
+(Bisque-TF constraints, Neighbour exchange and the hold margin). The table
+below sizes the hold cells for the worst register pair with the whole 100 ps
+against it, which bounds what the wrap budget carries.
 
 .. list-table::
    :header-rows: 1

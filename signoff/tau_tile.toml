@@ -34,11 +34,11 @@ stage = "layout"
 reason = "the chains are stitched in layout, and scan_out is tied low in the RTL until then"
 
 # Port budgets, functional mode, derived in Bisque-TF constraints
-# Exchange inputs, hold-fixed for 70 ps between the tiles' mean clocks
+# Exchange inputs, hold-fixed for 35 ps between the tiles' mean clocks
 [[timing.port]]
 name = ["west_tower_in", "west_claim_in", "east_tower_in", "east_claim_in"]
 modes = ["func"]
-input_ns = [-0.070, 0.680]
+input_ns = [-0.035, 0.680]
 
 # Exchange outputs, 110 ps at SS for the send register and its port buffer
 [[timing.port]]

@@ -34,11 +34,12 @@ set_output_delay {*}$outside -max 460 [get_ports cand_*]
 set_output_delay {*}$outside -min 0 [get_ports cand_*]
 
 # Neighbour exchange
-# The inputs take changes from 70 ps before this tile's mean clock, as far as a neighbour's mean may lead, so the hold cells for
-# the neighbour skew sit at the receive registers. The wrap ends in the same registers and leaves them 233 ps at SS, cells included.
+# The inputs take changes from 35 ps before this tile's mean clock. The top clocks all tiles from one balanced tree, which must hold
+# a neighbour's mean within 15 ps of this one's, and the flat analysis adds 20 ps. The hold cells for that skew sit at the receive
+# registers. The wrap ends in the same registers and leaves them 233 ps at SS, cells included.
 set exchange_inputs [get_ports {west_tower_in west_claim_in east_tower_in east_claim_in}]
 set_input_delay {*}$outside -max 680 $exchange_inputs
-set_input_delay {*}$outside -min -70 $exchange_inputs
+set_input_delay {*}$outside -min -35 $exchange_inputs
 set exchange_outputs [get_ports {west_tower_out west_claim_out east_tower_out east_claim_out}]
 set_output_delay {*}$outside -max 803 $exchange_outputs
 set_output_delay {*}$outside -min 0 $exchange_outputs
