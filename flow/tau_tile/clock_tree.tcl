@@ -69,14 +69,16 @@ foreach {kind depth cells} {
       set center_x [expr {$sum_x / [llength $group]}]
       set center_y [expr {$sum_y / [llength $group]}]
 
-      # Chain the cells from the tap, the last at the centre and the others at the tap's driver
+      # Chain the cells from the tap, the last at the centre and the others at the tap's driver.
+      # Name the nets apart from the cells, because the SPEF reader takes the nodes of a net
+      # that shares a cell's name for pins of that cell and drops their parasitics.
       set name ${side}_${kind}_clock_$half
       set net $tap
       set index 0
       foreach cell $cells {
         incr index
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$index]
-        set output [odb::dbNet_create $block ${name}_$index]
+        set output [odb::dbNet_create $block ${name}_${index}_out]
         $output setSigType CLOCK
         [$inst findITerm A] connect $net
         [$inst findITerm Y] connect $output
