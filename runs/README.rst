@@ -561,6 +561,50 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - tile-cts-3
+     - 9e90e50
+     - tau_tile
+     - clock tree with the link clock chains and the -35 ps exchange input minimum; exchange hold +4.1 ps at FF and +51.0 ps at SS
+     - -4.2
+     - -11.0
+     - +3.3
+     -
+     -
+     - 3,665
+     - exchange_hold.rst
+   * - tile-route-3
+     - 9e90e50
+     - tau_tile
+     - detailed route, 0 violations; the final report and views lost the chain nets' parasitics (STA-1652), so the tile was built again
+     - -19.8 (global route)
+     - -27.3
+     - -9.0
+     - 0
+     - 0
+     - 3,681
+     - exchange_hold.rst
+   * - tile-route-4
+     - 33b3b24
+     - tau_tile
+     - detailed route, 0 violations, 71% utilization
+     - -9.8 (global route)
+     - -25.7
+     - -9.2
+     - 0
+     - 0
+     - 3,682
+     - exchange_hold.rst
+   * - tile-signoff-5
+     - 33b3b24, data of tile-route-4
+     - tau_tile
+     - full sign-off, OPEN: 25 checks pass, slack open (8 exchange inputs miss hold by up to 4.1 ps at FF); figures written to runs/signoff.csv
+     - -8.7
+     -
+     - -14.3
+     -
+     - 0
+     - 3,682
+     - exchange_hold.rst
 
 Records
 -------
@@ -572,8 +616,8 @@ Records
   and the surviving mutants
 - tile_backend.rst: the tile's first pass through the clock tree, routing and
   sign-off
-- exchange_hold.rst: why the exchange inputs miss hold, what was tried, and
-  the study with the balanced tile tree
+- exchange_hold.rst: why the exchange inputs miss hold, what was tried, the
+  study with the balanced tile tree, and the routed tile with its fix
 - own_checks.rst: the first runs of the project's own checks, and their faults
 - port_buffers.rst: a scratch trial of port buffers in the tile
 - top_clock_tree.rst: the top's tree, its tile clock tree, where its hold

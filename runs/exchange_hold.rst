@@ -206,3 +206,139 @@ the TT corner, clock slew, the other port registers' offsets, the wrap's
 own minimums (which come from the same 70 ps) and the flat wrap at the top.
 In runs r3 and r7 a scan path into ``u_row_input.input_row[14]`` lost about
 8 ps of setup at SS, for a reason not found.
+
+The fix in the flow
+-------------------
+
+Run r6 of the study went into the flow. The tile's tree script moves the
+link registers onto eight clock chains of their own, and the exchange
+inputs take changes from 35 ps before the tile's mean in both modes and in
+the sign-off budget (Bisque-TF constraints, Neighbour exchange and the hold
+margin). The tile was then built again from synthesis and signed off.
+
+The tree stage (tile-cts-3) repeated run r6 to the tenth of a picosecond:
+the same tree report, 22,653 cells, and, timed one corner a session, the
+exchange hold at +4.1 ps at FF and +51.0 ps at SS with the receive
+registers 12.5 to 23.8 ps ahead of the mean at FF. The first routed build
+(tile-route-3) named each chain net after the cell that drives it. The SPEF
+reader took the nets' nodes for pins of those cells (STA-1652) and dropped
+their parasitics, so the final report and the views put the receive
+registers some 55 ps ahead of the mean at SS and read -21.9 ps of input
+setup. The nets were renamed and the tile was built again from the tree
+(tile-route-4), with no STA-1652 left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Exchange hold, FF and SS (ps)
+     - Hold cells
+     - Cells
+   * - Clock tree (tile-cts-3)
+     - -4.2
+     - -11.0
+     - +3.3
+     - +4.1 and +51.0
+     - 2,740
+     - 22,653
+   * - Global route with repair (tile-route-4)
+     - -9.8
+     - -25.7
+     - -9.2
+     - +5.1 (both corners)
+     -
+     - 22,879
+   * - Final, extracted (tile-route-4)
+     - -6.2
+     - -17.0
+     - -14.8
+     - -4.6 (both corners)
+     - 2,962
+     - 22,879
+   * - Sign-off (tile-signoff-5)
+     - -8.7
+     -
+     - -14.3
+     - -4.1 and +33.4
+     -
+     -
+
+Detailed routing ended with no violation after 44 minutes, at 71%
+utilization. The global-route figures of tile-route-3 differ (-19.8 ps of
+setup on ``row_first`` against -9.8 ps), although its tree database
+differed only in the chain nets' names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - tile-signoff-4
+     - tile-signoff-5
+   * - Hold WNS at FF
+     - -90.1 ps
+     - -14.3 ps
+   * - Exchange hold at FF
+     - -90.1 ps (108 inputs)
+     - -4.1 ps (8 inputs)
+   * - Exchange hold at SS
+     - -39.8 ps
+     - +33.4 ps
+   * - Output setup at SS
+     - -29.7 ps (17 outputs)
+     - -8.7 ps (11 outputs)
+   * - Inputs' own setup at SS
+     - 
+     - +7.5 ps
+   * - Register setup at SS
+     - 
+     - +2.0 ps
+   * - Hold misses, all endpoints
+     - 111 of 8,789
+     - 11 of 8,789
+   * - Cell area
+     - 3,655.7 um2
+     - 3,681.7 um2
+   * - Power
+     - 2.67 mW
+     - 2.93 mW
+   * - Verdict
+     - OPEN, slack only
+     - OPEN, slack only
+
+::
+
+  OPEN  slack        27 of 30 items passed, 168 s
+        fail output_setup/func/SS: -0.008657 ns (at least 0), u_row_align.u_west_link.link_out[1]$_DFF_P_/QN to west_tower_out[1]; 11 of 333 endpoints miss, by 0.03733 ns in all
+        fail hold/func/FF: -0.014327 ns (at least 0), scan_in[1] to u_row_input.input_row[14]$_DFF_P_/SI; 11 of 8789 endpoints miss, by 0.05709 ns in all
+        fail hold/shift/FF: -0.014327 ns (at least 0), scan_in[1] to u_row_input.input_row[14]$_DFF_P_/SI; 11 of 8789 endpoints miss, by 0.05709 ns in all
+  PASS  clocks       10 of 10 items passed, 1218 s
+  PASS  sdc          20 of 20 items passed, 1220 s
+  SIGNOFF OPEN tau_tile (not signed off): 25 passed; open: slack; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The other 21 checks passed, DRC, LVS by tracing, gate simulation and
+mutants among them. The exchange hold at FF is the worst path into
+``east_tower_in[30]``, which arrives at 161.9 ps through three ``BUFx2``
+RVT hold cells, one SLVT and the port buffer, against a receive clock of
+151.0 ps.
+
+The exchange hold closed at SS and at TT (+9.6 ps), but lost about 9 ps at
+FF between global route and extraction, and eight inputs on the east side
+now miss by up to 4.1 ps (``east_tower_in[30]``, ``east_claim_in[4]``).
+Their hold stood at +5.1 ps after the route-stage repair, under its 6 ps
+margin, with the inputs' setup at SS down to -1.5 ps, so repair had no
+room left for more cells. The receive registers lead the mean by 10.9 to 24.7 ps at FF and 1.7 to
+21.1 ps at SS, and the send registers stay within 9.7 ps. The other three
+hold misses are the ``scan_in`` paths into ``u_row_input.input_row`` (the
+worst ``input_row[14]`` by 14.3 ps), which the route-stage repair also left
+(RSZ-0064), for a reason not read. The output misses
+are on ``west_tower_out[0]``, ``[1]`` and ``[3]``, ``east_tower_out[1]``
+and seven east claim outputs, by 8.7 ps at most.
+
+Power rose from 2.67 to 2.93 mW, which was not looked into. Not checked:
+the 15 ps between neighbouring tile clock pins on the routed top, on which
+the -35 ps minimum rests, since the top was not rebuilt with these views.
+The flat wrap, the flat exchange hold and the top's own hold on its tile
+ports were not timed either.
