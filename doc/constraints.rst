@@ -371,10 +371,12 @@ The routed tile showed that the estimate above leaves out about 20 ps at FF.
 The receive flop's hold at FF is 6.3 ps rather than -0.4 ps, the clock derate
 adds about 16 ps with no common-path credit, and the hold cells that repair
 picks are 2.2 times slower at SS than at FF. The tile's tree therefore clocks
-the receive registers from chains of their own, about 20 ps ahead of the
-tile's mean at FF and up to 20 ps ahead at SS, and the tile's own analysis
-takes that lead at its real value. The send registers have chains of their
-own as well, which keep them within 9 ps of the mean.
+the receive registers from chains of their own, 11 to 25 ps ahead of the
+tile's mean at FF and 2 to 21 ps ahead at SS in the routed tile, and the
+tile's own analysis takes that lead at its real value. The send registers
+have chains of their own as well, which keep them within 10 ps of the mean.
+The exchange hold at FF is still open by 4.1 ps on eight east inputs after
+routing (runs, Exchange hold of the routed tile, The fix in the flow).
 
 The output minimum of 0 ps makes the sending tile hold its pins until its own
 mean clock arrival, so a send register that leads its tile's mean is repaired
@@ -441,9 +443,12 @@ cycle.
      - 941 ps
      -
 
-The estimates leave almost nothing. The send side takes 104 to 120 ps
-against its 110 ps, depending on the sizes of the send flop and its port
-buffer, and the receive side 229 ps against its 233 ps. This is the margin of
+The estimates leave almost nothing on the send side, which takes 104 to
+120 ps against its 110 ps, depending on the sizes of the send flop and its
+port buffer. The receive side takes about 144 ps against its 233 ps by the
+estimates, but the routed tile kept only 7.5 ps of input setup at SS,
+because repair adds hold cells for what the estimates leave out and the
+receive registers are clocked up to 21 ps early at SS. This is the margin of
 about 1 ps in the specification (Wrap budget) stated per side, and you must
 time both wrap directions flat on the first placed floorplan, with the hold
 cells in place, before the tile is frozen.

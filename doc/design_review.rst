@@ -182,10 +182,13 @@ fixed plan. The last column names the test or run that covers the case, with
        counted in the wrap's one-cycle budget, which must be met before the
        tile is frozen (the specification, Wrap budget).
      - Tile sign-off and flat timing script, exchange hold at FF and both wrap
-       directions at SS with the hold cells in place. The tile misses hold
-       on the exchange inputs by 90.1 ps against the budget (run
-       tile-signoff-4), and flat timing by 34.1 ps with the top's first tree,
-       so the case is open (runs, exchange_hold.rst). The top now clocks the
-       eight tiles from one balanced tree, which put every tile clock pin at
-       one arrival before routing (runs, top_clock_tree.rst). Skew script and
-       hold-buffer area check as in row 11 and 12.
+       directions at SS with the hold cells in place. With the -35 ps
+       budget and the clock chains, the tile misses hold on eight exchange
+       inputs by up to 4.1 ps at FF and meets it at SS (run
+       tile-signoff-5, against 90.1 ps in tile-signoff-4). The top clocks
+       the eight tiles from one balanced tree, which put every tile clock
+       pin at one arrival before routing (runs, Clock tree of the top), but
+       the 15 ps between neighbouring tile pins is not yet shown on the
+       routed top, and flat timing has not been run with this tile. The
+       case is open (runs, Exchange hold of the routed tile). Skew script
+       and hold-buffer area check as in row 11 and 12.
