@@ -649,6 +649,50 @@ follows the table for each run that decided something, failed ones too.
      - 0
      - 3,682
      - exchange_hold.rst
+   * - tile-place-3
+     - 9e90e50
+     - tau_tile
+     - placement of the tile built for tile-cts-3, 19,248 cells
+     - -0.5
+     - -0.5
+     -
+     -
+     -
+     - 3,263
+     - exchange_hold.rst
+   * - own-checks-3
+     - 8a8dda7 scripts, data of tile-route-4
+     - tau_tile
+     - ``checks/metrics.sh`` on the routed tile: hold buffers 5.87%, SLVT 18.39%, utilization 70.73% (FAIL)
+     -
+     -
+     -
+     -
+     -
+     - 3,682
+     - own_checks.rst
+   * - tile-signoff-4a
+     - 27819fe, data of tile-route-2
+     - tau_tile
+     - full sign-off again inside ``make signoff``, beside the top's build; OPEN with the figures of tile-signoff-4
+     - -29.7
+     -
+     - -90.1
+     -
+     - 0
+     - 3,656
+     - tile_backend.rst
+   * - top-cts-4
+     - 27819fe, tile views from tile-route-2, in ``make signoff``
+     - bisque_tf
+     - clock tree as top-cts-3, hold repair at its buffer limit (11,695 hold cells)
+     - -1.7
+     - -1.7
+     - -91.6
+     -
+     -
+     - 10,650
+     - top_clock_tree.rst
 
 Records
 -------

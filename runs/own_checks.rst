@@ -97,3 +97,24 @@ holds by 45.9 ps at FF in flat timing. Now that the top clocks every tile pin
 at one arrival, the 50 ps that the tile's -70 ps input budget keeps for
 skew between tile clock pins is mostly unused, which is where the tile's own
 exchange hold could be closed.
+
+Third pass
+----------
+
+Run own-checks-3 ran ``checks/metrics.sh`` of commit 8a8dda7 on the routed
+tile of run tile-route-4, the tile with the exchange fix. Its other checks
+wait for a top built with that tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Ran on
+     - Result
+   * - Metrics
+     - tile final.odb (tile-route-4)
+     - FAIL: utilization 70.73%; hold buffers 5.87% of cell area (2,962
+       cells); SLVT 18.39% of cells
+
+Against own-checks-2, the tile's hold buffers rose from 5.34% to 5.87% of
+cell area and its utilization from 70.24% to 70.73%.

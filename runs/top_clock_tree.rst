@@ -245,6 +245,40 @@ Run top-route-2 (the tree of top-cts-2) ended the router's first iteration
 with 19,693 violations after 69 minutes at 8 threads, 26% of that time
 beside the tile's sign-off, and was stopped there. The global route under
 it had no overflow and used 12% of the routing resources, so the violations
-are not from crowding across the die. The router writes its report of
-violation types every fifth iteration, so none was written, and the types
-are not known.
+are not from crowding across the die.
+
+Run top-route-4 routed the tree of top-cts-4 (the same tree stage as
+top-cts-3) inside ``make signoff`` at commit 27819fe and ended clean. The
+global route again had no overflow (12.0% of the resources) and left
+-18.3 ps of setup on the scan outputs of tile 7 and -132.0 ps of hold, which
+the top does not repair at global route. The detailed router's violations
+fell as follows, and it took 3 hours 16 minutes at 8 threads with a peak of
+21.7 GB, most of it beside the tile's rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 20,303
+     - 2,253
+     - 1,292
+     - 23
+     - 7
+     - 7
+     - 0
+
+The first iteration alone took about 55 minutes. The router writes the types
+of its violations only every fifth iteration, so those of the first
+iterations are not known. The seven left at iteration 5 were six M2
+end-of-line keep-out markers at two feeder flops near the south edge and one
+M3 spacing marker against VSS. The first iteration's count per cell is
+close to the tile's (6,654 for 22,879 cells in tile-route-2), so the top's
+routing time follows its 62,000 cells rather than any one crowded region.
