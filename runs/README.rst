@@ -693,6 +693,61 @@ follows the table for each run that decided something, failed ones too.
      -
      - 10,650
      - top_clock_tree.rst
+   * - top-route-4
+     - 27819fe, data of top-cts-4, in ``make signoff``
+     - bisque_tf
+     - global route with setup repair, then detailed route to 0 violations in seven iterations (3 h 16 min)
+     - -18.3 (global route)
+     - -63.0
+     - -132.0
+     - 0
+     - 0
+     - 10,652
+     - top_clock_tree.rst
+   * - ci-6
+     - 8a8dda7
+     - both
+     - CI in a clean clone with an empty HOME, 10 of 10 checks in 22 minutes beside the top's detailed route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-signoff-1
+     - 27819fe, data of top-route-4 and tile-route-2, in ``make signoff``
+     - bisque_tf
+     - full sign-off, stopped at landing in DRC (132 of 210 windows) and mutants; 18 checks passed, structure, electrical, slack, clocks, rtl, macros and IR failed
+     - -67.6
+     -
+     - -105.7
+     -
+     - not finished
+     - 10,652
+     - top_clock_tree.rst
+   * - own-checks-4
+     - 27819fe scripts, data of top-route-4
+     - bisque_tf
+     - ``checks/metrics.sh`` on the routed top: hold buffers 8.00% (FAIL), SLVT 13.28%, utilization 65.88%
+     -
+     -
+     -
+     -
+     -
+     - 10,652
+     - own_checks.rst
+   * - top-structure-1
+     - signoff/bisque_tf.toml with the unread APB inputs allowed, data of top-route-4
+     - bisque_tf
+     - ``signoff run --only structure``: PASS, 7 of 7 items
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

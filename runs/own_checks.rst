@@ -118,3 +118,9 @@ wait for a top built with that tile.
 
 Against own-checks-2, the tile's hold buffers rose from 5.34% to 5.87% of
 cell area and its utilization from 70.24% to 70.73%.
+
+Run own-checks-4 ran the same script of commit 27819fe on the routed top of
+run top-route-4, beside its sign-off. Its hold buffers take 8.00% of the cell
+area (11,695 cells, FAIL against under 8%), SLVT cells 13.28% of cells, and
+the core is 65.88% used with tiles and macros. The reset, scan, flat timing
+and skew checks of the routed levels had not run when this was written.

@@ -282,3 +282,46 @@ end-of-line keep-out markers at two feeder flops near the south edge and one
 M3 spacing marker against VSS. The first iteration's count per cell is
 close to the tile's (6,654 for 22,879 cells in tile-route-2), so the top's
 routing time follows its 62,000 cells rather than any one crowded region.
+
+First sign-off
+--------------
+
+Run top-signoff-1 judged the routed top of top-route-4 inside ``make
+signoff``. It was stopped at landing, after about 70 minutes, with DRC at
+132 of its 210 windows and the mutation run still going, so it wrote no
+verdict and no figures. Of the checks that ended, 18 passed and these
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst item
+     - Cause
+   * - slack
+     - hold -105.7 ps at FF, 2,587 of 35,434 endpoints; output setup
+       -67.6 ps on ``scan_out[77]`` at SS
+     - hold repair stopped at its buffer limit in the tree stage
+   * - clocks
+     - port skew 90.4 ps at SS (at most 47.05 ps), 211 of 1,117 port
+       registers
+     - the late leaves of the south-west corner
+   * - electrical
+     - slew 414.8 ps at SS on ``u_feeder_7/_3458_/A`` (at most 320 ps),
+       33 pins
+     - not traced
+   * - ir
+     - drop 1.96% on VDD and 1.76% on VSS (at most 1.5%)
+     - the grid between the bumps, worst under the tiles' south edge
+   * - rtl
+     - ``addr_in[0]`` of the eight alignment buffers not proved
+     - not traced; 56 RTL registers have no partner
+   * - macros
+     - the tile's LEF differs in 12 obstructions
+     - the top holds the early abstract, 0.036 um short at the north edge
+   * - structure
+     - ``apb_paddr[1:0]`` and ``apb_penable`` unread
+     - now allowed with a reason; the check alone passed (top-structure-1)
+
+The hold and port-skew misses come from the tree that the re-feed and the
+delay cells of commit a4a8cca change, which has not yet been routed.

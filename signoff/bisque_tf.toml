@@ -51,6 +51,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the chains are stitched in layout, and scan_out is tied low in the RTL until then"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the registers are word-addressed (address bits 1:0 ignored, Bisque-TF interface, ports), and the slave starts each transfer on PSEL in the setup phase and holds PREADY low until the core half answers across the clock crossing, so it never needs PENABLE"
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -9,16 +9,17 @@ APB3 slave on its own clock for set-up and 12 SRAM macros (eight
 `fakeram_256x128` alignment buffers and four `fakeram7_256x32` calibration
 tables).
 
-![Placed bisque_tf](doc/images/bisque_tf_placed.png)
+![Routed bisque_tf](doc/images/bisque_tf_routed.png)
 
-The picture shows the placed top (497.232 x 205.74 um) from the run
-top-place-2 in runs/README.rst: the eight tiles in phi order along the north
-edge, each alignment buffer under its tile with the feeder logic west of it,
-the four calibration tables at the east end, the tower pins on the south
-edge, APB and scan on the west and the frame output on the east. `make
-pictures` writes it and the placed tile (doc/images/tau_tile_placed.png),
-and `make pictures-routed` the routed levels. The routed tile of run
-tile-route-2 is in doc/images/tau_tile_routed.png.
+The picture shows the routed top (497.232 x 205.74 um) of run top-route-4 in
+runs/README.rst: the eight tiles in phi order along the north edge, each
+alignment buffer under its tile with the feeder logic west of it, the four
+calibration tables at the east end, the tower pins on the south edge, APB
+and scan on the west and the frame output on the east. `make
+pictures-routed` writes it and the routed tile, and `make pictures` the
+placed levels (doc/images/bisque_tf_placed.png of run top-place-2 and
+doc/images/tau_tile_placed.png). The routed tile of run tile-route-4 is in
+doc/images/tau_tile_routed.png.
 
 ## Documents
 
@@ -64,39 +65,44 @@ Makefile pins, because results repeat exactly only at a fixed thread count.
 ## Targets and results
 
 The run behind each figure is named in the last column and listed, with its
-commit, in runs/README.rst. The figures come from the flow at commits b018497
-to bc1fb95 on the RTL of cd9a677. CI last passed on commit 6612962 (run
-ci-5). Later commits change only runs/, the README, the Makefile's
-help text and the top's tree script, whose tap search became one procedure
-(a scratch run picked the same taps); CI runs none of the tree stage. Timing is at SS with 5% OCV and 28 ps of setup uncertainty (ideal
-clocks at placement), and hold at FF.
+commit, in runs/README.rst. The tile's figures come from the tile rebuilt
+with the exchange fix (commits a6fa470 to 33b3b24, runs tile-cts-3 to
+tile-signoff-5). The top's figures come from `make signoff` at commit
+27819fe, which built the top on the tile of run tile-route-2, before that
+fix and before the top's re-fed tree of a4a8cca. Both are on the RTL of
+cd9a677. CI last passed on commit 8a8dda7 (run ci-6). Later commits change only
+runs/, doc/images, signoff/pending, this README and an entry in
+signoff/bisque_tf.toml that allows three unread APB inputs for the
+structure check, which CI does not run. Timing is at SS
+with 5% OCV and 28 ps of setup uncertainty (ideal clocks at placement), and
+hold at FF.
 
 | Target | Limit | tau_tile | bisque_tf | Run |
 |---|---|---|---|---|
-| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.5 ps | +4.2 ps | tile-place-2, top-place-2 |
-| Worst setup slack, after the tree | 0 | -19.0 ps | -1.7 ps | tile-cts-2, top-cts-3 |
-| Worst setup slack, routed | 0 | -29.7 ps | not routed | tile-signoff-4 |
-| Worst hold slack, routed | 0 | -90.1 ps (exchange inputs) | not routed; -91.6 ps after the tree | tile-signoff-4, top-cts-3 |
-| Sign-off verdict | SIGNOFF PASS | OPEN: 25 checks pass, slack open | not run | tile-signoff-4 |
+| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.5 ps | +4.2 ps | tile-place-3, top-place-2 |
+| Worst setup slack, after the tree | 0 | -4.2 ps | -1.7 ps | tile-cts-3, top-cts-4 |
+| Worst hold slack, after the tree | 0 | +3.3 ps | -91.6 ps (hold repair at its buffer limit) | tile-cts-3, top-cts-4 |
+| Worst setup slack, global route | 0 | -9.8 ps | -18.3 ps (scan outputs of tile 7) | tile-route-4, top-route-4 |
+| Global-route overflow | 0 | 0 | 0 | tile-route-4, top-route-4 |
+| Routing violations | 0 | 0 | 0 (20,303 after the first of seven iterations) | tile-route-4, top-route-4 |
+| Worst setup slack, routed | 0 | -8.7 ps (exchange output budget) | -67.6 ps on one scan output (scan_out[77], output budget); every register path meets setup | tile-signoff-5, top-signoff-1 |
+| Worst hold slack, routed | 0 | -14.3 ps (scan inputs; exchange inputs -4.1 ps) | -105.7 ps (2,587 endpoints, scan and tower inputs) | tile-signoff-5, top-signoff-1 |
+| Sign-off verdict | SIGNOFF PASS | OPEN: 25 checks pass, slack open | not reached: the run was stopped in DRC (132 of 210 windows) and mutants at landing; structure, electrical, slack, clocks, rtl, macros and IR failed, 18 checks passed | tile-signoff-5, top-signoff-1 |
 | Phi wrap, flat through the eight tiles | one cycle | | +207.6 ps west, +210.4 ps east, placed with ideal clocks | own-checks-2 |
-| Skew over all core flops | at most 100 ps | 42.8 to 50.2 ps in each tile | 188.6 ps over both levels | own-checks (first pass) |
-| Top flops and tile clock pins, before repair | 50 ps | | tile pins at one arrival; top flops 95 ps from 1% to 99% | top-cts-htree |
+| Skew over all core flops | at most 100 ps | 42.8 to 50.2 ps in each tile of tile-route-2 | 188.6 ps over both levels (first pass); the port registers of the routed top spread 90.4 ps from the mean at SS | own-checks (first pass), top-signoff-1 |
+| Top flops and tile clock pins, before repair | 50 ps | | tile pins at one arrival; top flops 95 ps from 1% to 99%, 83 ps with the re-fed tree | top-cts-htree, top-cts-refeed |
 | Frame interval | at most 25.0 ns | | 24.995 ns | top-bench-4 |
 | Latency, first read to last frame word | at most 72 cycles | | 56 cycles | top-bench-4 |
-| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,373 | 46,521 | tile-place-2, top-synth-2 |
-| Tile utilization | 62% | 63% placed, 70.2% routed | | tile-place-2, own-checks-2 |
-| Hold-buffer area | under 8% | 5.3% | 8.01% after the tree | own-checks-2 |
-| SLVT share | at most 35% | 18.3% | 13.2% after the tree | own-checks-2 |
-| Worst setup slack, global route | 0 | -23.2 ps | -18.6 ps (scan outputs of tiles 6 and 7) | tile-route-2, top-route-3 |
-| Global-route overflow | 0 | 0 | 0 | tile-route-2, top-route-3 |
-| Routing violations | 0 | 0 | 19,693 after the first of the router's iterations, not finished | tile-route-2, top-route-2 |
+| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,374 | 46,521 | tile-signoff-5, top-synth-2 |
+| Tile utilization | 62% | 70.73% routed | | own-checks-3 |
+| Hold-buffer area | under 8% | 5.87% | 8.00% routed (FAIL) | own-checks-3, own-checks-4 |
+| SLVT share | at most 35% | 18.39% | 13.28% routed | own-checks-3, own-checks-4 |
 | Bench | bit-exact frames in every run | | 10 of 10 runs | top-bench-4 |
-| Coverage | 90% of lines and branches | pass | pass | tile-signoff-4, ci-5 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 30 of 30, 19 of 20 | tile-signoff-4, top-mutants-3 |
+| Coverage | 90% of lines and branches | pass | pass | tile-signoff-5, ci-6 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 30 of 30, 19 of 20 | tile-signoff-5, top-mutants-3 |
 
-Run own-checks-2 is `checks/metrics.sh` on the routed tile of run
-tile-route-2 and on the top after its tree (top-cts-3), and the flat timing
-script on both placed levels.
+Run own-checks-3 is `checks/metrics.sh` on the routed tile of run
+tile-route-4. Run own-checks-4 is the same script on the routed top of run top-route-4 (utilization 65.88% with tiles and macros).
 
 ## RTL freeze
 
@@ -108,8 +114,8 @@ test, named in its commit.
 
 | Level | Outline | Area | Sign-off's die_area_um2 |
 |---|---|---|---|
-| tau_tile | 52.272 x 103.68 um | 5,419.6 um2 | 5,419.56 (run tile-signoff-4) |
-| bisque_tf | 497.232 x 205.74 um | 102,300.5 um2 | not yet reported: the top has no sign-off run |
+| tau_tile | 52.272 x 103.68 um | 5,419.6 um2 | 5,419.6 (run tile-signoff-5) |
+| bisque_tf | 497.232 x 205.74 um | 102,300.5 um2 | not reported: the run was stopped before its figures (top-signoff-1) |
 
 ## Status
 
@@ -123,45 +129,61 @@ Closed:
   coverage above 90%. The mutation runs pass, and each surviving mutant was
   shown by reasoning and a random comparison to make no difference at the
   ports for legal inputs.
-- The tile, rebuilt from its RTL to GDS by `make signoff`, with a buffer on
-  every switching port. Its sign-off (run tile-signoff-4) is OPEN with 25
-  checks passing, among them placement, grid, routing, DRC (on the 36 of 66
-  windows that the command drew), LVS by tracing, equivalence, gate
-  simulation, crossings, electrical, power and IR. Only slack is open, and
-  runs/signoff.csv holds the run's figures.
-- The top placed with no routing overflow and +4.2 ps of setup, its eight
-  tile clock pins on one balanced tree at one arrival, and its scan chains
-  reordered by clock leaf after the tree.
+- The tile with the exchange fix, rebuilt from its RTL to GDS: its link
+  registers have clock chains of their own, and the exchange inputs are
+  hold-fixed for 35 ps between the tiles' mean clocks. Its sign-off (run
+  tile-signoff-5) is OPEN with 25 checks passing, among them placement,
+  grid, routing, DRC, LVS by tracing, equivalence, gate simulation,
+  crossings, electrical, power and IR. Only slack is open, by 14.3 ps of
+  hold and 8.7 ps of output setup (runs/exchange_hold.rst).
+- The top, taken to GDS by `make signoff` at commit 27819fe on the tile of
+  run tile-route-2. Its global route had no overflow, and its detailed route
+  ended with 0 violations after seven iterations (run top-route-4). In its
+  first sign-off run (top-signoff-1) lock, placement, grid, size, design,
+  bench, equivalence, coverage, crossings, parasitics, LVS, corners, power, gate
+  simulation, exceptions, constraints and SDC pass, and so does routing.
 - The project's own checks, each shown failing on a planted fault. The reset
   simulation, the scan shift through every chain and the latency pass
   (runs/own_checks.rst).
 
-Open (signoff/pending lists every open sign-off item of the tile with its
-figure):
+Open (signoff/pending lists every open sign-off item of both levels with
+its figure):
 
-- The top has no routed database, GDS or sign-off run. Its detailed route
-  (run top-route-2, 62,000 cells) ended its first iteration with 19,693
-  violations after 69 minutes at 8 threads and was stopped, because the
-  remaining iterations and the top's sign-off did not fit in this pass. The
-  top's die_area_um2, power, IR drop from the bumps, DRC and LVS are
-  therefore not measured, and `make signoff` has not yet run to its end.
-- The tile's exchange inputs miss hold by up to 90.1 ps at FF against the
-  -70 ps input budget, which is about 20 ps short of what the routed tile
-  needs, and 17 exchange outputs miss their output budget at SS by up to
-  29.7 ps. Scratch runs of the tile's tree closed both at the clock-tree
-  stage with a -35 ps input minimum, which the top's balanced tile tree
-  allows, and clock chains of their own for the link registers; that change
-  is not in the flow yet (runs/exchange_hold.rst).
-- Skew. The top's register tree spreads its flops by about 95 ps (1% to
-  99%) before repair, against the top's 50 ps share: the tree builder puts
-  the 93 clock gates on a tree of their own, and the leaves of the
-  south-west corner trail along the die's edge up to 506 ps
-  (runs/top_clock_tree.rst). The tiles' trees exceed their 30 ps share.
-- The top's hold repair stops at its buffer limit (11,695 hold cells, -91.6 ps left at FF), with the
-  tower inputs of the west streams and scan shift paths between branches
-  left. Its hold buffers take 8.01% of the cell area after the tree.
-- The tile is at 70.2% utilization after the tree and hold repair, against
-  62% planned.
+- The top's sign-off (run top-signoff-1) is not finished. It was stopped at
+  landing with DRC (132 of 210 windows drawn) and the mutation run still
+  going, so it has no verdict, no figures and no die_area_um2, and its DRC
+  and mutants are not known. Every miss of the checks that ended stands in
+  signoff/pending with its figure. Hold misses by up to
+  105.7 ps at FF on 2,587 endpoints, because the tree stage stopped hold
+  repair at its buffer limit, and 211 port registers stand up to 90.4 ps
+  from the mean clock, against 47 ps. Both come from the tree that the
+  re-feed of commit a4a8cca changes. One scan output misses its output
+  budget by 67.6 ps. Slew exceeds 320 ps on 33 pins at SS, the static IR
+  drop from the bumps is 1.96% on VDD and 1.76% on VSS against 1.5%, the
+  RTL check leaves the address bit 0 of the eight alignment buffers
+  unproved, and the tile's abstract in the top's database differs from the
+  routed tile's by 0.036 um at the north edge. Three unread APB
+  inputs also failed the structure check. They are now listed as allowed,
+  with their reason, in the top's configuration, and the structure check
+  alone then passed (run top-structure-1).
+- The top's own checks on the routed levels (reset, scan shift, flat timing
+  with built trees and skew) have not run; own-checks-4 measured only its
+  hold buffers (8.00%, FAIL), SLVT share and utilization.
+- The tile misses hold at FF by 14.3 ps on three scan inputs and by up to
+  4.1 ps on eight east exchange inputs, and 11 exchange outputs miss their
+  output budget at SS by up to 8.7 ps. The -35 ps budget relies on the
+  top's tile tree holding neighbouring tiles' mean clocks within 15 ps after
+  routing, which has not been shown, because the top has not yet been built
+  with this tile.
+- The top's tree stage now re-feeds its late leaves and repairs hold with
+  delay cells (commit a4a8cca). A scratch run of that stage closed hold with
+  7,314 delay cells (6.91% of cell area) against 11,695 buffers at the
+  repair limit, but it has not been routed or signed off
+  (runs/top_clock_tree.rst). The gated flops still spread over about 80 ps
+  before repair, against the top's 50 ps share, because the tree builder
+  gives the 93 clock gates a tree of their own. The tiles' trees exceed their
+  30 ps share.
+- The tile is at 70.73% utilization after routing, against 62% planned.
 - Four of the tile's `scan_out` bits are unknown after reset, because their
   chains end on registers without a reset.
 - One surviving mutant of the top and three of the tile, each shown to make
