@@ -287,10 +287,10 @@ First sign-off
 --------------
 
 Run top-signoff-1 judged the routed top of top-route-4 inside ``make
-signoff``. It was stopped at landing, after about 70 minutes, with DRC at
-132 of its 210 windows and the mutation run still going, so it wrote no
-verdict and no figures. Of the checks that ended, 18 passed and these
-failed:
+signoff`` in 87 minutes at 8 threads, DRC taking most of it (210 of the
+die's 1,050 windows). Its verdict is SIGNOFF FAIL: 21 checks passed, among
+them DRC, LVS, gate simulation and the mutation run, the tile's open report
+left levels open, and these failed:
 
 .. list-table::
    :header-rows: 1

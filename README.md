@@ -87,7 +87,7 @@ hold at FF.
 | Routing violations | 0 | 0 | 0 (20,303 after the first of seven iterations) | tile-route-4, top-route-4 |
 | Worst setup slack, routed | 0 | -8.7 ps (exchange output budget) | -67.6 ps on one scan output (scan_out[77], output budget); every register path meets setup | tile-signoff-5, top-signoff-1 |
 | Worst hold slack, routed | 0 | -14.3 ps (scan inputs; exchange inputs -4.1 ps) | -105.7 ps (2,587 endpoints, scan and tower inputs) | tile-signoff-5, top-signoff-1 |
-| Sign-off verdict | SIGNOFF PASS | OPEN: 25 checks pass, slack open | not reached: the run was stopped in DRC (132 of 210 windows) and mutants at landing; structure, electrical, slack, clocks, rtl, macros and IR failed, 18 checks passed | tile-signoff-5, top-signoff-1 |
+| Sign-off verdict | SIGNOFF PASS | OPEN: 25 checks pass, slack open | FAIL: 21 checks pass (DRC on 210 of 1,050 windows); structure, electrical, slack, clocks, rtl, macros and IR fail; levels open on the tile | tile-signoff-5, top-signoff-1 |
 | Phi wrap, flat through the eight tiles | one cycle | | +207.6 ps west, +210.4 ps east, placed with ideal clocks | own-checks-2 |
 | Skew over all core flops | at most 100 ps | 42.8 to 50.2 ps in each tile of tile-route-2 | 188.6 ps over both levels (first pass); the port registers of the routed top spread 90.4 ps from the mean at SS | own-checks (first pass), top-signoff-1 |
 | Top flops and tile clock pins, before repair | 50 ps | | tile pins at one arrival; top flops 95 ps from 1% to 99%, 83 ps with the re-fed tree | top-cts-htree, top-cts-refeed |
@@ -115,7 +115,7 @@ test, named in its commit.
 | Level | Outline | Area | Sign-off's die_area_um2 |
 |---|---|---|---|
 | tau_tile | 52.272 x 103.68 um | 5,419.6 um2 | 5,419.6 (run tile-signoff-5) |
-| bisque_tf | 497.232 x 205.74 um | 102,300.5 um2 | not reported: the run was stopped before its figures (top-signoff-1) |
+| bisque_tf | 497.232 x 205.74 um | 102,300.5 um2 | 102,301 (run top-signoff-1) |
 
 ## Status
 
@@ -141,7 +141,8 @@ Closed:
   ended with 0 violations after seven iterations (run top-route-4). In its
   first sign-off run (top-signoff-1) lock, placement, grid, size, design,
   bench, equivalence, coverage, crossings, parasitics, LVS, corners, power, gate
-  simulation, exceptions, constraints and SDC pass, and so does routing.
+  simulation, exceptions, constraints, SDC, routing, DRC (on the 210 of 1,050
+  windows that the command drew), mutants and goals pass.
 - The project's own checks, each shown failing on a planted fault. The reset
   simulation, the scan shift through every chain and the latency pass
   (runs/own_checks.rst).
@@ -149,11 +150,9 @@ Closed:
 Open (signoff/pending lists every open sign-off item of both levels with
 its figure):
 
-- The top's sign-off (run top-signoff-1) is not finished. It was stopped at
-  landing with DRC (132 of 210 windows drawn) and the mutation run still
-  going, so it has no verdict, no figures and no die_area_um2, and its DRC
-  and mutants are not known. Every miss of the checks that ended stands in
-  signoff/pending with its figure. Hold misses by up to
+- The top's sign-off (run top-signoff-1, 87 minutes at 8 threads) is
+  SIGNOFF FAIL, and runs/signoff.csv holds its figures. Every miss stands
+  in signoff/pending with its figure. Hold misses by up to
   105.7 ps at FF on 2,587 endpoints, because the tree stage stopped hold
   repair at its buffer limit, and 211 port registers stand up to 90.4 ps
   from the mean clock, against 47 ps. Both come from the tree that the
