@@ -165,8 +165,10 @@ its figure):
   inputs also failed the structure check. They are now listed as allowed,
   with their reason, in the top's configuration, and the structure check
   alone then passed (run top-structure-1).
-- The top's own checks on the routed levels (reset, scan shift, flat timing
-  with built trees and skew) have not run; own-checks-4 measured only its
+- The own checks at the end of `make signoff` were stopped at landing,
+  after the reset check had passed on the RTL and the tile's netlist. The
+  top's reset, the scan shift, flat timing with built trees and skew have
+  not run on the routed levels, and own-checks-4 measured only the top's
   hold buffers (8.00%, FAIL), SLVT share and utilization.
 - The tile misses hold at FF by 14.3 ps on three scan inputs and by up to
   4.1 ps on eight east exchange inputs, and 11 exchange outputs miss their
