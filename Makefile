@@ -8,10 +8,15 @@ SHELL := /bin/bash
 # Runs repeat exactly only at a fixed thread count, so the count is pinned and a stage's
 # stamp includes it
 override NUM_CORES := 8
+# The top is built alone once the tile is routed, so its stages take more threads, with the
+# tile's sign-off run beside them on the rest
+override TOP_CORES := 12
+TILE_SIGNOFF_JOBS := 3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -no_splash -exit -threads $(NUM_CORES)
 OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(NUM_CORES)
+OPENROAD_TOP := openroad -no_splash -exit -threads $(TOP_CORES)
 STAGE := flow/stage.sh
 SCRIPTS := flow/scripts
 export TMPDIR := /tmp
@@ -64,7 +69,7 @@ help:
 	@echo "  ci              the landing checks of tests/ci.sh"
 	@echo "  ci-flow         the tile through global placement, then the floorplan check"
 	@echo "  check-floorplan hold both placed levels to the floorplan and scan targets"
-	@echo "Settings: NUM_CORES=$(NUM_CORES) threads for every tool run."
+	@echo "Settings: NUM_CORES=$(NUM_CORES) threads for the tile's runs, TOP_CORES=$(TOP_CORES) for the top's."
 
 # Run ORFS synthesis for one level in a fresh work folder
 synthesize:
@@ -165,33 +170,33 @@ top-synth:
 
 top-scan: top-synth tile-views-early
 	$(STAGE) $(TOP)/scan.odb "$(TOP)/synth.v $(TILE_EARLY_VIEWS) $(SCRIPTS)/common.tcl $(SCRIPTS)/scan_swap.tcl" \
-	  $(TOP_EARLY_ENV) $(OPENROAD) $(SCRIPTS)/scan_swap.tcl
+	  $(TOP_EARLY_ENV) $(OPENROAD_TOP) $(SCRIPTS)/scan_swap.tcl
 
 top-floorplan: top-scan
 	$(STAGE) $(TOP)/floorplan.odb "$(TOP)/scan.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/floorplan.tcl" \
-	  $(TOP_EARLY_ENV) $(OPENROAD) $(SCRIPTS)/floorplan.tcl
+	  $(TOP_EARLY_ENV) $(OPENROAD_TOP) $(SCRIPTS)/floorplan.tcl
 
 top-macros: top-floorplan
 	$(STAGE) $(TOP)/macros.odb "$(TOP)/floorplan.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/macros.tcl" \
-	  $(TOP_EARLY_ENV) $(OPENROAD) $(SCRIPTS)/macros.tcl
+	  $(TOP_EARLY_ENV) $(OPENROAD_TOP) $(SCRIPTS)/macros.tcl
 
 top-pdn: top-macros
 	$(STAGE) $(TOP)/pdn.odb "$(TOP)/macros.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/pdn.tcl" \
-	  $(TOP_EARLY_ENV) $(OPENROAD) $(SCRIPTS)/pdn.tcl
+	  $(TOP_EARLY_ENV) $(OPENROAD_TOP) $(SCRIPTS)/pdn.tcl
 
 top-pins: top-pdn
 	$(STAGE) $(TOP)/pins.odb "$(TOP)/pdn.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/pins.tcl" \
-	  $(TOP_EARLY_ENV) $(OPENROAD) $(SCRIPTS)/pins.tcl
+	  $(TOP_EARLY_ENV) $(OPENROAD_TOP) $(SCRIPTS)/pins.tcl
 
 top-place-global: top-pins
 	$(STAGE) $(TOP)/place_global.odb "$(TOP)/pins.odb constraints/bisque_tf/func.sdc $(TILE_EARLY_VIEWS) \
 	  $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl" \
-	  $(TOP_EARLY_ENV) PLACE_STEP=global $(OPENROAD) $(SCRIPTS)/place.tcl
+	  $(TOP_EARLY_ENV) PLACE_STEP=global $(OPENROAD_TOP) $(SCRIPTS)/place.tcl
 
 top-place: top-place-global
 	$(STAGE) $(TOP)/place.odb "$(TOP)/place_global.odb constraints/bisque_tf/func.sdc $(TILE_EARLY_VIEWS) \
 	  $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/port_buffers.tcl" \
-	  $(TOP_EARLY_ENV) PLACE_STEP=detail $(OPENROAD) $(SCRIPTS)/place.tcl
+	  $(TOP_EARLY_ENV) PLACE_STEP=detail $(OPENROAD_TOP) $(SCRIPTS)/place.tcl
 	$(STAGE) $(TOP)/layout_place.png "$(TOP)/place.odb $(SCRIPTS)/image.tcl" \
 	  $(TOP_EARLY_ENV) $(OPENROAD_IMAGE) $(SCRIPTS)/image.tcl
 
@@ -201,20 +206,20 @@ top-cts: top-place tile-views
 	$(STAGE) $(TOP)/cts.odb "$(TOP)/place.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
 	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/cts.tcl flow/bisque_tf/clock_tree.tcl \
 	  flow/bisque_tf/scan_reorder.tcl" \
-	  $(TOP_ENV) $(OPENROAD) $(SCRIPTS)/cts.tcl
+	  $(TOP_ENV) $(OPENROAD_TOP) $(SCRIPTS)/cts.tcl
 
 top-route: top-cts
 	$(STAGE) $(TOP)/global_route.odb "$(TOP)/cts.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
 	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/route.tcl flow/bisque_tf/routing.tcl" \
-	  $(TOP_ENV) ROUTE_STEP=global $(OPENROAD) $(SCRIPTS)/route.tcl
+	  $(TOP_ENV) ROUTE_STEP=global $(OPENROAD_TOP) $(SCRIPTS)/route.tcl
 	$(STAGE) $(TOP)/route.odb "$(TOP)/global_route.odb $(TILE_VIEWS) $(SCRIPTS)/common.tcl \
 	  $(SCRIPTS)/backend.tcl $(SCRIPTS)/route.tcl flow/bisque_tf/routing.tcl" \
-	  $(TOP_ENV) ROUTE_STEP=detail $(OPENROAD) $(SCRIPTS)/route.tcl
+	  $(TOP_ENV) ROUTE_STEP=detail $(OPENROAD_TOP) $(SCRIPTS)/route.tcl
 
 top-final: top-route
 	$(STAGE) $(TOP)/final.odb "$(TOP)/route.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
 	  $(TILE)/final.gds $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/final.tcl" \
-	  $(TOP_ENV) $(OPENROAD) $(SCRIPTS)/final.tcl
+	  $(TOP_ENV) $(OPENROAD_TOP) $(SCRIPTS)/final.tcl
 
 # Time the phi wrap flat through the eight placed tiles
 wrap-timing: top-place
@@ -249,12 +254,12 @@ SIGNOFF_FLAGS ?=
 signoff: macro-libs
 	status=0; \
 	$(MAKE) --no-print-directory tile-final tile-views || status=1; \
-	signoff run signoff/tau_tile.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) >build/tau_tile_signoff.log 2>&1 & \
+	signoff run signoff/tau_tile.toml -j $(TILE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >build/tau_tile_signoff.log 2>&1 & \
 	tile_signoff=$$!; \
 	$(MAKE) --no-print-directory top-final || status=1; \
 	wait $$tile_signoff || status=1; \
 	cat build/tau_tile_signoff.log; \
-	signoff run signoff/bisque_tf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bisque_tf.toml -j $(TOP_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
 	exit $$status
 

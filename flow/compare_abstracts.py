@@ -3,7 +3,7 @@
 import re
 import sys
 
-TOLERANCE_UM = 0.1
+TOLERANCE_UM = 0.0
 
 
 def read_abstract(path):

@@ -61,4 +61,12 @@ foreach row [$block getRows] {
 }
 cut_rows -halo_width_x 2.16 -halo_width_y 1.08
 
+# Give each input that the top ties high a tie cell of its own, which the placer puts beside
+# it. One tie cell drove the marker_allowed inputs of all eight feeders, and its 290 um wire
+# broke the slew limit at 33 pins (415 ps against 320 in the first sign-off of the top). The
+# tie-low cell feeds only the scan outputs' buffers, which the scan stitching takes over.
+read_corner slow
+set tie_cell [get_lib_cells TIEHIx1_ASAP7_75t_[string map {VT ""} [lindex $::env(VT) 0]]]
+repair_tie_fanout -separation 1 [get_name [get_property $tie_cell library]]/[get_name $tie_cell]/H
+
 write_db $build/macros.odb

@@ -23,19 +23,22 @@ foreach line [split $text "\n"] {
 }
 close $output
 
-# Write the abstract once, ahead of extraction, which drops the router's patches. The early
-# views come before routing, which will use every layer from M1 to M6, so each of those
-# layers gets a small obstruction first and the abstract covers them as the routed tile's does.
+# Write the abstract once, ahead of extraction, which drops the router's patches. The top's
+# placement reads the abstract of the tile's clock tree, and its routing the routed one, and the
+# two must be equal. Each obstructed layer gets a die-sized obstruction for the writing only, so
+# that both stages give the same full-die rectangles, whatever the cells and wires cover.
 if {$corner eq "slow"} {
-  if {$stage ne "final"} {
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
-    foreach layer {M1 M2 M3 M4 M5 M6} {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [$die xMin] [$die yMin] [expr {[$die xMin] + 100}] [expr {[$die yMin] + 100}]
-    }
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set covers {}
+  foreach layer {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6} {
+    lappend covers [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
   }
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+  foreach cover $covers {
+    odb::dbObstruction_destroy $cover
+  }
 }
 
 # Extract the routed tile, or estimate the placed one's wires

@@ -156,6 +156,7 @@ module stream_input #(
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clk;
+    logic [134:0] stored;
     logic [135:0] entry;
 
     clock_gate u_entry_gate (
@@ -165,9 +166,12 @@ module stream_input #(
       .gated_clk (entry_clk)
     );
 
+    // The lowest address bit of a row is the stream's parity, a constant, so it is not
+    // stored. As a register it had no partner in the netlist, where synthesis removes it.
     always_ff @(posedge entry_clk) begin
-      entry <= row_entry;
+      stored <= {row_entry[135:129], row_entry[127:0]};
     end
+    assign entry = {stored[134:128], ODD, stored[127:0]};
 
     // Pass the oldest row only when it is written, so that the feeder can OR both streams
     assign selected[i] = (pop && read_pointer == 2'(i)) ? entry : 136'd0;
