@@ -748,6 +748,127 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - tile-signoff-6
+     - 39c6b0a, data of tile-route-4 with the abstract of 39c6b0a, in ``make signoff``
+     - tau_tile
+     - full sign-off beside the top's build: OPEN, 25 checks pass, slack open with the figures of tile-signoff-5
+     - -8.7
+     -
+     - -14.3
+     -
+     - 0
+     - 3,682
+     - exchange_hold.rst
+   * - top-place-3
+     - 39c6b0a, early tile views from tile-cts-3, in ``make signoff``
+     - bisque_tf
+     - placement with a tie cell for each tied-high input (32), 46,668 cells, 15,985 flops
+     - +3.8
+     - 0
+     -
+     -
+     -
+     - 8,814
+     -
+   * - top-cts-5
+     - 39c6b0a, tile views from tile-route-4, in ``make signoff``
+     - bisque_tf
+     - re-fed tree (28 late leaves on 10 feeds), hold repair with delay cells: 4,417 cells, one pass over 10,002 endpoints, hold left at the alignment buffers' write data and at the scan inputs of tile 0
+     - +1.1
+     -
+     - -35.6
+     -
+     -
+     - 10,808
+     - top_clock_tree.rst
+   * - top-ir-whatif
+     - 39c6b0a, scratch script, data of top-route-4
+     - bisque_tf
+     - static IR drop of VDD with one group of layers at half resistance, for each group
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_ir.rst
+   * - ci-7
+     - 39c6b0a
+     - both
+     - CI in a clean checkout with an empty HOME, 10 of 10 checks in 35 minutes beside the top's detailed route and the tile's ECO (the mutants of the top took 34 of them)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile-eco-1
+     - 39c6b0a with flow/scripts/eco.tcl, copy of tile-route-4
+     - tau_tile
+     - resizer repair on the extracted tile: stopped, RSZ-0089 (no wire RC loaded)
+     - -6.2 (before)
+     - -17.0
+     - -14.8 (before)
+     -
+     -
+     - 3,682
+     - tile_eco.rst
+   * - tile-eco-2
+     - as tile-eco-1
+     - tau_tile
+     - resizer repair inside incremental global routing: stopped, RSZ-0074 (global routes do not match the routed nets)
+     -
+     -
+     -
+     -
+     -
+     -
+     - tile_eco.rst
+   * - tile-eco-3
+     - as tile-eco-1, own edits
+     - tau_tile
+     - SLVT swaps and delay cells: three script faults, then DPL-0033 with 500 delay cells at a 10 ps margin
+     -
+     -
+     -
+     -
+     -
+     -
+     - tile_eco.rst
+   * - tile-eco-4
+     - as tile-eco-1, own edits, 5 ps margins
+     - tau_tile
+     - 85 SLVT swaps, 50 delay cells; detailed route of the new cells' nets with the old wires left: 269,161 violations at 30%, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - tile_eco.rst
+   * - tile-eco-5
+     - as tile-eco-4, every signal wire removed
+     - tau_tile
+     - 85 SLVT swaps, 50 delay cells, detailed route of the whole tile to 0 violations (1 h 40 min at 3 threads); output budgets and exchange hold met, two row inputs miss setup
+     - -25.2
+     - -38.8
+     - -13.8
+     -
+     - 0
+     -
+     - tile_eco.rst
+   * - own-checks-5
+     - 39c6b0a, synthesised netlists of tile-synth and top-place-3's synthesis
+     - both
+     - ``make -f checks/checks.mk check-reset``: PASS on the RTL (4,938 samples), the tile's netlist (1,206) and the top's netlist (4,938)
+     -
+     -
+     -
+     -
+     -
+     -
+     - own_checks.rst
 
 Records
 -------
@@ -765,5 +886,8 @@ Records
 - port_buffers.rst: a scratch trial of port buffers in the tile
 - top_clock_tree.rst: the top's tree, its tile clock tree, where its hold
   misses lie and the scan order by clock leaf
+- top_ir.rst: where the top's static IR drop comes from, by layer group
+- tile_eco.rst: the timing ECO on the routed tile, its failed first tries and
+  its result
 - signoff.csv: the figures of the last recorded sign-off run of each level,
   written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``)

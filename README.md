@@ -106,11 +106,16 @@ tile-route-4. Run own-checks-4 is the same script on the routed top of run top-r
 
 ## RTL freeze
 
-The RTL is frozen at commit cd9a677, the last commit that changed rtl/. The
-first pass to GDS called for no RTL change: the exchange hold, the skew and
-the port buffers are matters of the clock trees, the budgets and the flow.
-Any later change to rtl/ needs a reason from a report, a review or a failing
-test, named in its commit.
+The RTL is frozen at commit 39c6b0a, the last commit that changed rtl/. The
+first pass to GDS called for one RTL change, from the RTL check of the top's
+first sign-off run (top-signoff-1): the row queues stored the lowest address
+bit of each row, which is the stream's parity, a constant. Synthesis removed
+those registers, the check found no partner for the odd streams' ones, and
+the address bit 0 of the eight alignment buffers could not be proved equal to
+the RTL. The queues no longer store that bit (rtl/top/stream_input.sv). The
+exchange hold, the skew and the port buffers are matters of the clock trees,
+the budgets and the flow. Any later change to rtl/ needs a reason from a
+report, a review or a failing test, named in its commit.
 
 | Level | Outline | Area | Sign-off's die_area_um2 |
 |---|---|---|---|
