@@ -45,7 +45,7 @@ TILE_EARLY_VIEWS := $(TILE)/views_early/tau_tile.lef $(TILE)/views_early/tau_til
 TOP_EARLY_ENV := $(TOP_ENV) BLOCK_VIEWS=views_early
 
 .PHONY: help macro-libs bumps pictures pictures-routed signoff tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-place-global \
-  tile-place tile-cts tile-route tile-final tile-views tile-views-early top-synth top-scan top-floorplan \
+  tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-early top-synth top-scan top-floorplan \
   top-macros top-pdn top-pins top-place-global top-place top-cts top-route top-final \
   wrap-timing ci ci-flow ci-flow-fault check-floorplan synthesize
 
@@ -55,6 +55,7 @@ help:
 	@echo "  tile-place      scan swap, floorplan, grid, pins and placement of the tile"
 	@echo "  tile-cts        clock tree of the tile, with setup and hold repair at SS and FF"
 	@echo "  tile-route      global route with repair and antennas, then detailed route"
+	@echo "  tile-eco        timing ECO on the routed tile (not in the chain to tile-final)"
 	@echo "  tile-final      filler cells, final database, netlist and GDS of the tile"
 	@echo "  tile-views      abstract LEF and Liberty of the routed tile, one session a corner"
 	@echo "  tile-views-early the same views from the tile's clock-tree database, for the top's placement"
@@ -145,6 +146,14 @@ tile-final: tile-route
 	$(STAGE) $(TILE)/final.odb "$(TILE)/route.odb constraints/tau_tile/func.sdc \
 	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/final.tcl" \
 	  $(TILE_ENV) $(OPENROAD) $(SCRIPTS)/final.tcl
+
+# Timing ECO on the routed tile: SLVT swaps on the paths that miss setup, delay cells before
+# the endpoints that miss hold, and a new detailed route. Not yet in the chain to the final
+# database: its first result missed setup on two row inputs (runs/tile_eco.rst).
+tile-eco: tile-route
+	$(STAGE) $(TILE)/eco.odb "$(TILE)/route.odb constraints/tau_tile/func.sdc \
+	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/eco.tcl flow/tau_tile/routing.tcl" \
+	  $(TILE_ENV) $(OPENROAD) $(SCRIPTS)/eco.tcl
 
 # Write each corner's view in a session of its own, or every view gets the slow clock-to-output
 tile-views: tile-final

@@ -869,6 +869,50 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - own_checks.rst
+   * - top-route-5
+     - 39c6b0a, data of top-cts-5, in ``make signoff``
+     - bisque_tf
+     - global route with setup repair (no overflow), then detailed route to 0 violations in seven iterations (21,286 after the first), 2 h 30 min at 12 threads
+     - -112.8 (global route)
+     - -254.1
+     - -38.1
+     - 0
+     - 0
+     - 10,807
+     - top_clock_tree.rst
+   * - top-signoff-2
+     - 39c6b0a, data of top-route-5 and tile-route-4, in ``make signoff``
+     - bisque_tf
+     - full sign-off (58 minutes at 12 jobs), FAIL: 22 checks pass; rtl, macros and clocks fail only on pending rows under which nothing fails any more; slack, electrical, IR and levels open; figures written to runs/signoff.csv
+     - -50.8
+     -
+     - -47.5
+     -
+     - pass, 210 of 1,050 windows
+     - 10,808
+     - top_clock_tree.rst
+   * - tile-eco-6
+     - 7c8dcb6 script with delay cells placed at their loads, copy of tile-route-4
+     - tau_tile
+     - 85 SLVT swaps, 50 delay cells (farthest 12.5 um from its load), whole-tile detailed route to 0 violations; output budgets and exchange hold met, row_first to in_crossing misses setup
+     - -18.5
+     - -20.2
+     - -13.2
+     -
+     - 0
+     -
+     - tile_eco.rst
+   * - own-checks-6
+     - 39c6b0a scripts, data of tile-route-4 and top-route-5
+     - both
+     - scan shift PASS (84 and 8 chains); flat timing FAIL (setup -58.1 ps at the scan outputs, hold -33.0 ps at FF; exchange hold +74.3 ps or more, wraps +90.7 ps or more); skew 154.3 ps FAIL; tile utilization 70.73% FAIL; top hold cells 9.72% FAIL; SLVT 18.39% and 13.79%; latency 56 cycles
+     - -58.1 (flat)
+     - -127.6
+     - -33.0 (flat)
+     -
+     -
+     -
+     - own_checks.rst
 
 Records
 -------

@@ -124,3 +124,61 @@ run top-route-4, beside its sign-off. Its hold buffers take 8.00% of the cell
 area (11,695 cells, FAIL against under 8%), SLVT cells 13.28% of cells, and
 the core is 65.88% used with tiles and macros. The reset, scan, flat timing
 and skew checks of the routed levels had not run when this was written.
+
+Routed levels of commit 39c6b0a
+-------------------------------
+
+Run own-checks-5 is ``make -f checks/checks.mk check-reset`` at commit
+39c6b0a: PASS on the RTL (4,938 control output samples known after reset),
+the tile's synthesised netlist (1,206) and the top's (4,938). ``make
+signoff`` ran the same check again after the top's sign-off, with the same
+result, and was then stopped, because run own-checks-6 already ran the rest
+beside the top's sign-off.
+
+Run own-checks-6 is ``make -f checks/checks.mk -k check-scan
+check-flat-timing check-skew check-metrics CHECK_STAGE=final`` at commit
+39c6b0a, on the routed tile of tile-route-4 and the routed top of
+top-route-5, each with its own final extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift
+     - PASS: the tile's 8 chains shifted 2,048 bits, the top's 84 chains
+       (20 of its own and 8 in each tile) 21,504 bits, through their exact
+       lengths
+   * - Flat timing, func at SS
+     - FAIL: setup -58.1 ps at the scan outputs (TNS -127.6 ps); between
+       registers +0.8 ps; wraps +92.0 ps west and +90.7 ps east; every
+       exchange path +571.6 ps or more
+   * - Flat timing, func at FF
+     - FAIL: hold -33.0 ps between registers (TNS -5,967.5 ps); every
+       exchange path +74.3 ps or more; wraps +249.1 ps or more
+   * - Flat timing, shift
+     - FAIL at FF with the same hold as func; setup and hold at SS pass
+       (+647.5 and +17.6 ps)
+   * - Skew over all core flops
+     - FAIL: 154.3 ps at SS over 51,003 clock pins (top 333.2 to 414.4 ps,
+       81.2 ps among its 15,899 pins; each tile 45.4 ps, 434.4 to 487.5 ps),
+       130.0 ps at FF
+   * - Metrics, tile
+     - FAIL: utilization 70.73%; hold buffers 5.87% of cell area; SLVT
+       18.39% of cells
+   * - Metrics, top
+     - FAIL: hold buffers 9.72% of cell area (10,294 cells, delay cells
+       among them); SLVT 13.79% of cells; utilization 66.03% with tiles and
+       macros
+   * - Latency
+     - PASS: 56 cycles (at most 72), from the bench log of top-signoff-2
+
+``make -k`` does not run a recipe's later lines after one fails, so the
+top's metrics and the latency, which follow the tile's failing metrics in
+one recipe, were run by hand with the same script and settings.
+
+The flat analysis shows the exchange budget of the tile (-35 ps at its
+inputs) to be safe in the built top, with 74 ps to spare at FF. The skew
+over both levels comes from the tiles' flops standing about 75 ps after the
+top's: the top's tree does not take out the tiles' own insertion delay in
+full. The cause in the tree stage has not been traced.

@@ -1,7 +1,7 @@
 Timing ECO on the routed tile
 =============================
 
-Runs tile-eco-1 to tile-eco-5, on a copy of the routed tile of run
+Runs tile-eco-1 to tile-eco-6, on a copy of the routed tile of run
 tile-route-4 (commit 33b3b24), with the script flow/scripts/eco.tcl in its
 successive forms. The copy and the script's trials ran beside the top's build
 at 3 threads.
@@ -82,12 +82,23 @@ tile-eco-5
    legal site far from the flop, with every old cell locked, and drove
    5.7 fF with a slew of 99 ps: 76.8 ps at SS in place of about 30.
 
+tile-eco-6
+   As tile-eco-5, with each delay cell inserted at its load's location
+   before legalising (the farthest then stood 12.5 um from its load). Worst
+   setup -18.5 ps (row_first to u_row_input.in_crossing/D, where an HB2xp67
+   went in against an estimated 45 ps at SS and 50.1 ps of setup slack),
+   -1.7 ps at input_index[1]; output budgets +1.4 ps or more; hold -13.2 ps,
+   only at the three scan inputs, every exchange input +1.4 ps or more. The
+   fixed table of delay-cell delays is too coarse where setup is tight: the
+   cell's delay at SS with its real load has to be timed before it is kept.
+
 Finding
 -------
 
 The ECO script mends the output budgets by SLVT swaps and the exchange hold by
-delay cells, but it does not yet keep a delay cell beside its load, and a whole
-new detailed route of the tile takes as long as the first one. It is not part of
+delay cells, but it does not yet time a delay cell with its real load before
+keeping it, and a whole new detailed route of the tile takes as long as the
+first one. It is not part of
 the flow's chain; flow/scripts/eco.tcl and ``make tile-eco`` run it on the
 tile's routed database, and the tile's final stage still reads the detailed
 route.

@@ -325,3 +325,52 @@ left levels open, and these failed:
 
 The hold and port-skew misses come from the tree that the re-feed and the
 delay cells of commit a4a8cca change, which has not yet been routed.
+
+The re-fed tree, routed and signed off
+--------------------------------------
+
+Runs top-cts-5, top-route-5 and top-signoff-2, all inside ``make signoff
+SIGNOFF_FLAGS=--record`` at commit 39c6b0a, on the tile of tile-route-4 with
+equal early and routed abstracts.
+
+- The tree stage re-fed 28 of 230 leaves that stood more than 20 ps after the
+  median input arrival (389.0 ps), on 10 feeds (cts.log: "Leaves: 230, median
+  input arrival 389.0 ps, 28 more than 20 ps later").
+- Hold repair with the delay cells made one pass over 10,002 endpoints and
+  inserted 4,417 cells, then stopped with RSZ-0064 at -35.6 ps: the write
+  data of the alignment buffers in feeders 0 and 1 (a fast branch from a
+  queue register, 50 ps of macro hold, the memory clocked 39 ps after the
+  register at FF) and scan_in[21] to [23] into tile 0. The scratch run of
+  top-cts-refeed-hb, on the older tile, had closed the same stage.
+- Detailed routing ended with 0 violations after seven iterations (21,286,
+  2,366, 1,294, 30, 14, 14, 0) in 2 h 30 min at 12 threads, against 3 h 16
+  min at 8 threads for top-route-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-signoff-1
+     - top-signoff-2
+   * - port skew at SS (at most 47.05 ps)
+     - 90.4 ps, 211 of 1,117 port registers over
+     - 41.6 ps, PASS
+   * - hold at FF
+     - -105.7 ps, 2,587 endpoints
+     - -47.5 ps, 354 endpoints (SS passes at +0.6 ps)
+   * - output setup at SS
+     - -67.6 ps, ``scan_out[77]``
+     - -50.8 ps, ``scan_out[82]``, 2 endpoints
+   * - slew at SS
+     - 414.8 ps, 33 pins (one tie cell for 32 inputs)
+     - 448.4 ps, 8 pins (``wire567/A`` on a 204 um net, ``cfg_iso_k1[2]``)
+   * - IR drop on VDD
+     - 1.96%
+     - 2.41%, at the same first-level clock buffer
+   * - rtl, macros, structure
+     - fail
+     - pass (rtl and macros fail only on their stale pending rows)
+
+The remaining hold misses need either a second hold pass at global route for
+the top, which the routing settings leave off, or a change at the scan
+inputs' budget (runs/tile_eco.rst).

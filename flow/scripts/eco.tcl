@@ -16,6 +16,11 @@ source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
 set top_layer [expr {$design eq "tau_tile" ? "M6" : "M7"}]
 source flow/$design/routing.tcl
+
+# Margins in ps. Before the ECO, its extraction timed the routed tile's worst setup 2.5 ps
+# better and its worst hold 0.5 ps worse than sign-off did.
+set eco_setup_margin 5
+set eco_hold_margin 5
 read_corners slow fast
 read_db $build/route.odb
 set block [ord::get_db_block]
@@ -133,9 +138,13 @@ foreach miss $misses {
     puts [format "ECO: WARNING: no delay cell fits at %s (hold %.1f ps, setup %.1f ps)" $name $slack $setup]
     continue
   }
+  # Put the cell at its load, so that legalising keeps it there and it drives no long wire
+  set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$load getLocation] x y
   set cell_name eco_hold_[incr count]
   insert_buffer -load_pins $pin -buffer_cell HB${size}xp67_ASAP7_75t_R \
-    -buffer_name $cell_name -net_name ${cell_name}_net
+    -buffer_name $cell_name -net_name ${cell_name}_net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   puts [format "ECO: HB%dxp67 at %s (hold %.1f ps, setup %.1f ps)" $size $name $slack $setup]
 }
 
@@ -156,6 +165,20 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Say how far legalising put each delay cell from the pin that it drives
+set farthest 0.0
+foreach inst $inserted {
+  lassign [$inst getLocation] x y
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set distance [ord::dbu_to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+}
+puts [format "ECO: the farthest delay cell stands %.1f um from its load" $farthest]
 
 # Remove every signal wire and route again from the guides, which incremental global routing
 # has renewed for the nets of the new cells. With only the new cells' nets unrouted, the
