@@ -201,6 +201,8 @@ foreach net [$block getNets] {
 puts "ECO: $swapped cells swapped, [llength $inserted] delay cells on [dict size $nets] nets"
 global_connect
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+# The detailed route and its count repeat route.tcl's. They move into one procedure when
+# route.tcl next changes: a change there reruns the routing of both levels.
 detailed_route -output_drc $build/eco_drc.rpt -output_maze $build/eco_maze.log \
   -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
 set markers [expr {[file exists $build/eco_drc.rpt] ?
