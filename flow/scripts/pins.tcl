@@ -121,9 +121,10 @@ if {$design eq "tau_tile"} {
   spread west $west 0.5 [expr {$height - 0.5}]
   spread east $east 0.5 [expr {$height - 0.5}]
 } else {
-  # Clock at the middle of the south edge, reset beside it
+  # Clock at the middle of the south edge, reset beside it. The reset's window spans more than
+  # half an M5 strap pitch, so that a strap pair can't cover it.
   spread south clk [expr {$width / 2 - 0.2}] [expr {$width / 2 + 0.2}]
-  spread south rst_n [expr {$width / 2 - 2.2}] [expr {$width / 2 - 1.8}]
+  spread south rst_n [expr {$width / 2 - 2.8}] [expr {$width / 2 - 1.4}]
 
   # Streams 2t and 2t+1 under the feeder logic of tile t, between the alignment buffers
   set low 1.08

@@ -60,4 +60,80 @@ if {$stage eq "final"} {
 report_clock_latency
 
 # Write the Liberty model of this corner
-write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
+set library $folder/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $library
+
+# Find the clock-to-output arcs of the routed model, with their load index. The placed model
+# serves only the top's placement, which repairs no hold.
+if {$stage ne "final"} {
+  exit
+}
+set input [open $library]
+set lines [split [read $input] "\n"]
+close $input
+set arcs {}
+set port ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set port $name
+    set related ""
+  } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+  } elseif {[regexp {timing_type : rising_edge} $line] && $related eq "clk"} {
+    set edge_port $port
+  } elseif {[info exists edge_port] && [regexp {cell_rise\((\w+)\)} $line -> template]} {
+  } elseif {[info exists edge_port] && [regexp {index_1\("([^"]+)"\)} $line -> loads]} {
+    dict set arcs $edge_port [list $template [split [string map {" " ""} $loads] ,]]
+    unset edge_port
+  }
+}
+if {[dict size $arcs] == 0} {
+  fail "no clock-to-output arc in $library"
+}
+
+# Measure the earliest register launch at each load. write_timing_model gives an output one
+# arc, from its latest path, and the top would then check hold against that. The inputs lose
+# their delays here, so that only register paths arrive.
+unset_input_delay [all_inputs -no_clocks]
+set earliest {}
+for {set index 0} {$index < 7} {incr index} {
+  dict for {name arc} $arcs {
+    set_load [lindex $arc 1 $index] [get_ports $name]
+  }
+  read_spef $folder/${design}_$corner.spef
+  dict for {name arc} $arcs {
+    set pin [sta::get_port_pin [get_ports $name]]
+    foreach property {arrival_min_rise slew_min_rise arrival_min_fall slew_min_fall} {
+      set value [get_property $pin $property]
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        fail "no register path reaches $name at load index $index"
+      }
+      dict lappend earliest $name,$property [format %.5f $value]
+    }
+  }
+}
+
+# Add the earliest arc beside the latest one. OpenSTA merges two arcs between the same pins
+# unless they differ in a condition, and a when condition would disable the plain arc, so the
+# earliest arc gets an SDF condition alone. Setup then takes the later arc and hold the earlier.
+set patched {}
+foreach line $lines {
+  lappend patched $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set port $name
+  } elseif {[dict exists $arcs $port] && [regexp {^(\s*)direction : output} $line -> indent]} {
+    lassign [dict get $arcs $port] template loads
+    lappend patched "${indent}timing() {" "${indent}  related_pin : \"clk\";" \
+      "${indent}  timing_type : rising_edge;" "${indent}  sdf_cond : \"earliest_launch\";"
+    foreach {group property} {cell_rise arrival_min_rise rise_transition slew_min_rise
+        cell_fall arrival_min_fall fall_transition slew_min_fall} {
+      lappend patched "${indent}  $group\($template\) {" \
+        "${indent}    index_1(\"[join $loads {, }]\");" \
+        "${indent}    values(\"[join [dict get $earliest $port,$property] {, }]\");" "${indent}  }"
+    }
+    lappend patched "${indent}}"
+  }
+}
+set output [open $library w]
+puts -nonewline $output [join $patched "\n"]
+close $output
+puts "Added the earliest clock-to-output arc to [dict size $arcs] outputs"
