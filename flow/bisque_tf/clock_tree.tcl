@@ -40,9 +40,11 @@ puts "Disconnected the clock pins of [expr {[llength $detached] / 3}] memories a
 
 # Build the tree from strong SLVT buffers. The 5% derates of both corners apply to the whole
 # insertion delay, which SLVT cuts from about 280 to 250 ps at SS. Smaller buffers at the root
-# and the leaves left the ungated flops 170 ps after the gated ones.
+# and the leaves left the ungated flops 170 ps after the gated ones. The levels are balanced
+# across the clock gates, because the routed top of top-route-6 spread its own flops over
+# 93.7 ps at SS, the feeders' gated entry registers latest.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set_propagated_clock [all_clocks]
 
