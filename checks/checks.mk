@@ -17,7 +17,7 @@ CHECK_TOP_ODB ?= build/bisque_tf/final.odb
 CHECK_BENCH_LOG ?= build/signoff/bisque_tf/bench/run.test=workload.log
 CHECK_ENV := env THREADS=$(CHECK_THREADS) TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   TILE_SPEF=$(CHECK_TILE_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) 'BENCH_LOG=$(CHECK_BENCH_LOG)'
-OWN_CHECKS := check-reset check-scan check-flat-timing check-skew check-metrics
+OWN_CHECKS := check-reset check-scan check-flat-timing check-skew check-views check-metrics
 
 .PHONY: $(OWN_CHECKS) own-checks check-selftest
 
@@ -38,6 +38,10 @@ check-flat-timing:
 
 check-skew:
 	$(CHECK_ENV) checks/flat_sta.sh skew
+
+# The tile pins' timing by the tile's views held to flat timing
+check-views:
+	$(CHECK_ENV) checks/flat_sta.sh pins
 
 # Hold buffers, SLVT share and utilization of each level's database, and the latency. Each
 # part runs even when an earlier one fails, and the target fails if any did.

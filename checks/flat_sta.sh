@@ -11,58 +11,74 @@ CLOCKS=${CLOCKS:-propagated}
 CORNERS=${CORNERS:-slow fast}
 SLACK_MARGIN_PS=${SLACK_MARGIN_PS:-0}
 SKEW_LIMIT_PS=${SKEW_LIMIT_PS:-100}
+TILE_VIEWS=${TILE_VIEWS:-build/tau_tile/views}
 case $task in
   timing) MODES=${MODES:-func shift} ;;
-  skew) MODES=func ;;
-  *) fail "give the task: timing or skew" ;;
+  skew | pins) MODES=func ;;
+  *) fail "give the task: timing, skew or pins" ;;
 esac
 [[ $CLOCKS == propagated || $CLOCKS == ideal ]] || fail "CLOCKS must be propagated or ideal"
 [[ $task == timing || $CLOCKS == propagated ]] || fail "skew needs propagated clocks"
 check_name=flat-$task
 failures=()
 
-# Run one session for each corner and mode. A SPEF path may hold {corner}.
+# Run one session for each corner and mode. A SPEF path may hold {corner}. The pin task times
+# the top once flat and once with the tile's view of the corner.
 for corner in $CORNERS; do
   for mode in $MODES; do
-    top_spef=${TOP_SPEF//\{corner\}/$corner}
-    tile_spef=${TILE_SPEF//\{corner\}/$corner}
-    need "$TOP_NETLIST" "$TILE_NETLIST" "$top_spef" "$tile_spef" "constraints/bisque_tf/$mode.sdc"
-    log=$scratch/$task.$mode.$corner.log
-    say "$mode at $corner: $TOP_NETLIST, $TILE_NETLIST, $top_spef, $tile_spef, $CLOCKS clocks"
-    export DESIGN=bisque_tf BUILD=build/bisque_tf PLATFORM_DIR BLOCKS= MACROS="fakeram_256x128 fakeram7_256x32" \
-      VT="$(sed -n 's/^export ASAP7_USE_VT *= *//p' flow/bisque_tf/config.mk)" CORNER=$corner MODE=$mode \
-      TASK=$task CLOCKS TOP_NETLIST TILE_NETLIST TOP_SPEF_FILE=$top_spef TILE_SPEF_FILE=$tile_spef \
-      REPORT=$scratch/$task.$mode.$corner.rpt
-    [[ -n $VT ]] || fail "no Vt list in flow/bisque_tf/config.mk"
-    run 120m "$log" sta -no_splash -threads "$THREADS" -exit checks/flat_timing.tcl
+    for source in flat $([[ $task == pins ]] && echo view); do
+      top_spef=${TOP_SPEF//\{corner\}/$corner}
+      tile_spef=${TILE_SPEF//\{corner\}/$corner}
+      need "$TOP_NETLIST" "$TILE_NETLIST" "$top_spef" "$tile_spef" "constraints/bisque_tf/$mode.sdc"
+      view=
+      if [[ $source == view ]]; then
+        view=$TILE_VIEWS/tau_tile_$corner.lib
+        need "$view"
+      fi
+      log=$scratch/$task.$mode.$corner${view:+.view}.log
+      say "$mode at $corner: $TOP_NETLIST, ${view:-$TILE_NETLIST}, $top_spef, $tile_spef, $CLOCKS clocks"
+      export DESIGN=bisque_tf BUILD=build/bisque_tf PLATFORM_DIR BLOCKS= MACROS="fakeram_256x128 fakeram7_256x32" \
+        VT="$(sed -n 's/^export ASAP7_USE_VT *= *//p' flow/bisque_tf/config.mk)" CORNER=$corner MODE=$mode \
+        TASK=$task CLOCKS TOP_NETLIST TILE_NETLIST TOP_SPEF_FILE=$top_spef TILE_SPEF_FILE=$tile_spef \
+        REPORT=$scratch/$task.$mode.$corner${view:+.view}.rpt TILE_VIEW=$view
+      [[ -n $VT ]] || fail "no Vt list in flow/bisque_tf/config.mk"
+      run 120m "$log" sta -no_splash -threads "$THREADS" -exit checks/flat_timing.tcl
 
-    # Judge the session's lines
-    grep -qx "FLAT DONE" "$log" || fail "$mode at $corner: the session did not finish, see $log"
-    errors=$(grep -E '^(Error|ERROR)|not found' "$log" | head -3)
-    [[ -z $errors ]] || fail "$mode at $corner: $errors"
+      # Judge the session's lines
+      grep -qx "FLAT DONE" "$log" || fail "$mode at $corner: the session did not finish, see $log"
+      errors=$(grep -E '^(Error|ERROR)|not found' "$log" | head -3)
+      [[ -z $errors ]] || fail "$mode at $corner: $errors"
 
-    # Every loaded driver needs parasitics
-    grep -qE '^Found [0-9]+ partially unannotated drivers' "$log" || fail "$mode at $corner: no annotation report"
-    drivers=$(sed -n 's/^UNANNOTATED //p' "$log")
-    [[ -z $drivers ]] ||
-      fail "$mode at $corner: $(wc -l <<<"$drivers") drivers without full parasitics, such as $(head -3 <<<"$drivers" | tr '\n' ' ')"
+      # Every loaded driver needs parasitics
+      grep -qE '^Found [0-9]+ partially unannotated drivers' "$log" || fail "$mode at $corner: no annotation report"
+      drivers=$(sed -n 's/^UNANNOTATED //p' "$log")
+      [[ -z $drivers ]] ||
+        fail "$mode at $corner: $(wc -l <<<"$drivers") drivers without full parasitics, such as $(head -3 <<<"$drivers" | tr '\n' ' ')"
 
-    # Slack of every group, or the skew
-    if [[ $task == timing ]]; then
-      grep -q "^NOPATH " "$log" && fail "$mode at $corner: $(grep -m1 '^NOPATH ' "$log")"
-      groups=0
-      while read -r _ name check slack; do
-        [[ $slack =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || fail "unparsed slack line: $name $check $slack"
-        groups=$((groups + 1))
-        awk -v a="$slack" -v b="$SLACK_MARGIN_PS" 'BEGIN { exit !(a >= b) }' ||
-          failures+=("$mode/$corner $name $check $slack ps")
-      done < <(grep '^SLACK ' "$log")
-      [[ $groups -eq 36 ]] || fail "$mode at $corner: found $groups of 36 slack figures"
-    else
-      read -r _ _ pins _ skew _ < <(grep '^SKEW all ' "$log") || fail "no skew figure in $log"
-      [[ $pins -gt 0 && $skew =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "unparsed skew line in $log"
-      awk -v a="$skew" -v b="$SKEW_LIMIT_PS" 'BEGIN { exit !(a <= b) }' || failures+=("$corner skew $skew ps")
-    fi
+      # Slack of every group, the skew, or the pins held to flat timing
+      if [[ $task == pins ]]; then
+        grep -qE '^PINS [0-9]+ figures' "$log" || fail "$mode at $corner: no pin table, see $log"
+        if [[ $source == view ]]; then
+          python3 flow/compare_abstracts.py timing "$scratch/$task.$mode.$corner.rpt" "$scratch/$task.$mode.$corner.view.rpt" |
+            tee "$scratch/$task.$mode.$corner.compare"
+          [[ ${PIPESTATUS[0]} -eq 0 ]] || failures+=("$corner: $(grep -c '^FAIL' "$scratch/$task.$mode.$corner.compare") port groups beyond the tolerance")
+        fi
+      elif [[ $task == timing ]]; then
+        grep -q "^NOPATH " "$log" && fail "$mode at $corner: $(grep -m1 '^NOPATH ' "$log")"
+        groups=0
+        while read -r _ name check slack; do
+          [[ $slack =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || fail "unparsed slack line: $name $check $slack"
+          groups=$((groups + 1))
+          awk -v a="$slack" -v b="$SLACK_MARGIN_PS" 'BEGIN { exit !(a >= b) }' ||
+            failures+=("$mode/$corner $name $check $slack ps")
+        done < <(grep '^SLACK ' "$log")
+        [[ $groups -eq 36 ]] || fail "$mode at $corner: found $groups of 36 slack figures"
+      else
+        read -r _ _ pins _ skew _ < <(grep '^SKEW all ' "$log") || fail "no skew figure in $log"
+        [[ $pins -gt 0 && $skew =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "unparsed skew line in $log"
+        awk -v a="$skew" -v b="$SKEW_LIMIT_PS" 'BEGIN { exit !(a <= b) }' || failures+=("$corner skew $skew ps")
+      fi
+    done
   done
 done
 
@@ -72,5 +88,8 @@ if [[ ${#failures[@]} -gt 0 ]]; then
 fi
 if [[ $task == timing ]]; then
   pass "setup and hold slack at least $SLACK_MARGIN_PS ps on every path, wrap and exchange ($MODES; $CORNERS)"
+fi
+if [[ $task == pins ]]; then
+  pass "every tile pin's view timing within the tolerance of flat timing ($CORNERS)"
 fi
 pass "clock skew over every flop of clk at most $SKEW_LIMIT_PS ps ($CORNERS)"

@@ -13,8 +13,14 @@ set report $::env(REPORT)
 suppress_msg 1212
 read_corner $corner
 
-# Link the top with the tile netlist in each of the eight instances
-read_verilog $::env(TILE_NETLIST)
+# Link the top with the tile netlist in each of the eight instances, or with the tile's
+# Liberty view, which the pin comparison times the top against
+set views [expr {[info exists ::env(TILE_VIEW)] && $::env(TILE_VIEW) ne ""}]
+if {$views} {
+  read_liberty $::env(TILE_VIEW)
+} else {
+  read_verilog $::env(TILE_NETLIST)
+}
 read_verilog $::env(TOP_NETLIST)
 link_design bisque_tf
 foreach t {0 1 2 3 4 5 6 7} {
@@ -25,8 +31,10 @@ foreach t {0 1 2 3 4 5 6 7} {
 
 proc read_parasitics {} {
   read_spef $::env(TOP_SPEF_FILE)
-  foreach t {0 1 2 3 4 5 6 7} {
-    read_spef -path u_tile_$t $::env(TILE_SPEF_FILE)
+  if {!$::views} {
+    foreach t {0 1 2 3 4 5 6 7} {
+      read_spef -path u_tile_$t $::env(TILE_SPEF_FILE)
+    }
   }
 }
 
@@ -159,6 +167,56 @@ if {$task eq "skew"} {
       [expr {$high($key) - $low($key)}] $low($key) $high($key)]
   }
   puts "Earliest $low_pin(all), latest $high_pin(all)"
+}
+
+if {$task eq "pins"} {
+  # Write the timing of every tile pin: the earliest and latest arrival at an output and the
+  # setup and hold slack of an input. Flat timing reads an output at its driver inside the
+  # tile and an input at its loads there.
+  worst_slack -max
+  worst_slack -min
+  set output [open $report w]
+  puts $output "tile\tport\tfigure\tps"
+  set count 0
+  foreach t {0 1 2 3 4 5 6 7} {
+    foreach pin [get_pins u_tile_$t/*] {
+      set port [string range [get_full_name $pin] [string length u_tile_$t/] end]
+      set direction [get_property $pin direction]
+      if {$port in {clk VDD VSS} || $direction ni {input output}} {
+        continue
+      }
+      if {$views} {
+        set inside [list $pin]
+      } else {
+        set inside {}
+        foreach leaf [get_pins -quiet -of_objects [[$pin term] net]] {
+          if {[get_property $leaf direction] eq $direction} {
+            lappend inside $leaf
+          }
+        }
+      }
+      if {[llength $inside] == 0} {
+        continue
+      }
+      set figures [expr {$direction eq "output" ? \
+        {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} : {slack_min slack_max}}]
+      foreach figure $figures {
+        set value ""
+        foreach leaf $inside {
+          set found [get_property $leaf $figure]
+          if {[string is double -strict $found] && abs($found) < 1e6 && ($value eq "" || $found < $value)} {
+            set value $found
+          }
+        }
+        if {$value ne ""} {
+          puts $output [format "%d\t%s\t%s\t%.2f" $t $port $figure $value]
+          incr count
+        }
+      }
+    }
+  }
+  close $output
+  puts "PINS $count figures in $report"
 }
 
 puts "FLAT DONE"

@@ -3,7 +3,7 @@
 check_name=selftest
 source "$(dirname "$0")/common.sh"
 cases=("$@")
-[[ ${#cases[@]} -gt 0 ]] || cases=(reset-missing reset-unreset reset-unreset-top scan-cut scan-report timing-margin skew-limit metrics-limits metrics-latency)
+[[ ${#cases[@]} -gt 0 ]] || cases=(reset-missing reset-unreset reset-unreset-top scan-cut scan-report timing-margin skew-limit views-tolerance metrics-limits metrics-latency)
 TILE_SYNTH=${TILE_SYNTH:-build/tau_tile/synth.v}
 TOP_SYNTH=${TOP_SYNTH:-build/bisque_tf/synth.v}
 TILE_PLACED=${TILE_PLACED:-build/tau_tile/place.v}
@@ -81,6 +81,13 @@ for name in "${cases[@]}"; do
       need "$BENCH_LOG"
       grep -v "^FIGURE latency_cycles" "$BENCH_LOG" >"$scratch/bench_no_latency.log"
       expect_fail "$name" "latency figures" env BENCH_LOG="$scratch/bench_no_latency.log" checks/metrics.sh latency ;;
+
+    # Move one tile output's earliest arrival 20 ps later in a copy of a pin table
+    views-tolerance)
+      printf 'tile\tport\tfigure\tps\n0\tcand_valid[0]\tarrival_min_rise\t300.00\n0\trow_valid\tslack_min\t12.00\n' \
+        >"$scratch/pins_flat.rpt"
+      sed 's/300.00/320.00/' "$scratch/pins_flat.rpt" >"$scratch/pins_view.rpt"
+      expect_fail "$name" "beyond 10 ps" python3 flow/compare_abstracts.py timing "$scratch/pins_flat.rpt" "$scratch/pins_view.rpt" ;;
 
     *) fail "unknown case $name" ;;
   esac

@@ -1,9 +1,16 @@
 #!/usr/bin/env python3
-"""Compare the tile abstract that placed the top with the routed tile's abstract."""
+"""Compare the tile's abstracts, and the tile pins' timing by view and flat."""
+import csv
 import re
+import statistics
 import sys
 
 TOLERANCE_UM = 0.0
+TOLERANCE_PS = 10.0
+
+# Sign of a difference (view less flat) that makes the view optimistic
+OPTIMISTIC = {"arrival_min_rise": 1, "arrival_min_fall": 1, "arrival_max_rise": -1,
+              "arrival_max_fall": -1, "slack_min": 1, "slack_max": 1}
 
 
 def read_abstract(path):
@@ -34,7 +41,53 @@ def read_abstract(path):
     return pins, obstructions
 
 
+def read_pins(path):
+    """Return the figures of a pin table by tile, port and figure."""
+    figures = {}
+    with open(path) as table:
+        rows = csv.DictReader(table, delimiter="\t")
+        if rows.fieldnames != ["tile", "port", "figure", "ps"]:
+            raise SystemExit(f"FAIL unparsed header in {path}")
+        for row in rows:
+            if row["figure"] not in OPTIMISTIC:
+                raise SystemExit(f"FAIL unknown figure {row['figure']} in {path}")
+            figures[(int(row["tile"]), row["port"], row["figure"])] = float(row["ps"])
+    if not figures:
+        raise SystemExit(f"FAIL no figures in {path}")
+    return figures
+
+
+def compare_timing(flat_path, view_path):
+    """Hold every tile pin's view figure to the flat one within the tolerance."""
+    flat, view = read_pins(flat_path), read_pins(view_path)
+    faults = [f"{len(set(flat) ^ set(view))} figures are in one table only"] if set(flat) != set(view) else []
+    groups = {}
+    for key in sorted(set(flat) & set(view)):
+        tile, port, figure = key
+        groups.setdefault((re.sub(r"\[\d+\]$", "", port), figure), []).append(
+            (view[key] - flat[key], f"u_tile_{tile}/{port}"))
+    print(f"{'port group':16} {'figure':17} {'pins':>5} {'least':>8} {'median':>8} {'most':>8}  view less flat (ps)")
+    for (group, figure), differences in sorted(groups.items()):
+        values = sorted(difference for difference, _ in differences)
+        print(f"{group:16} {figure:17} {len(values):5d} {values[0]:8.1f} {statistics.median(values):8.1f} "
+              f"{values[-1]:8.1f}")
+        worst, pin = max(differences, key=lambda item: abs(item[0]))
+        if abs(worst) > TOLERANCE_PS:
+            side = "optimistic" if worst * OPTIMISTIC[figure] > 0 else "pessimistic"
+            count = sum(abs(difference) > TOLERANCE_PS for difference, _ in differences)
+            faults.append(f"{group} {figure}: {count} pins beyond {TOLERANCE_PS:.0f} ps, "
+                          f"{pin} {worst:+.1f} ps ({side})")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        return 1
+    print(f"PASS every tile pin within {TOLERANCE_PS:.0f} ps of flat timing")
+    return 0
+
+
 def main():
+    if sys.argv[1:2] == ["timing"] and len(sys.argv) == 4:
+        return compare_timing(*sys.argv[2:4])
     early_path, final_path = sys.argv[1:3]
     early_pins, early_obs = read_abstract(early_path)
     final_pins, final_obs = read_abstract(final_path)
