@@ -29,6 +29,7 @@ doc/images/tau_tile_routed.png.
 | doc/interface.rst | Ports, stream contract, registers, resets and every collision of requests |
 | doc/constraints.rst | Clocks, modes, port budgets and exceptions of both levels |
 | doc/design_review.rst | Findings of the plan's review, their fixes and the tests that cover them |
+| doc/integration.rst | Outline, pins, bumps, clock insertion delay, resets, port budgets, scan and power of the block for the chip's integration |
 | runs/README.rst | Table of flow and sign-off runs, with a record of each run that decided something |
 | tests/cases/README.rst | Test cases written by the reference model |
 
