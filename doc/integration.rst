@@ -59,7 +59,7 @@ the sorter and the frame output.
 The block is described here in R0, with the tower pins on the south edge.
 Its orientation on the chip is not fixed by the block. If you mirror or
 rotate it, the bump positions under Supply and bumps turn with it, and each
-must still land on a chip bump of its own net.
+must still land on a chip bump of the same net.
 
 Signal pins are 0.024 x 0.2 um shapes at the edge of the outline. The
 positions below are those of the routed top of top-route-6.
@@ -119,8 +119,8 @@ Note the following when you connect the slices:
   first read of that crossing (top-signoff-3). The frame carries no crossing
   number, and a crossing whose slot was not written by all 16 streams sends
   no frame (``cand_valid`` stays low for its six cycles).
-- Each instance has its own APB3 slave with a 12-bit byte address space and
-  its own 84 scan chains.
+- Each instance has an APB3 slave with a 12-bit byte address space and
+  84 scan chains.
 
 The number of eta slices on the chip and the floorplan of the merger are the
 chip's, and they are not given in this repository.
@@ -140,7 +140,7 @@ to their M6 supply pins. M8 and M9 carry no signals in the block.
 The chip's bumps stand on a 43.2 um grid with VDD and VSS alternating in a
 checkerboard. Each bump is a 16 um pad centred over a VDD and VSS pair of M9
 straps. ``flow/signoff/bump_sources.tcl`` writes the feed points that sign-off
-uses into ``signoff/bisque_tf.bumps.toml``, four points on the bump's own
+uses into ``signoff/bisque_tf.bumps.toml``, four points on the bump's
 strap, at 2 and 6 um either side of the pad centre. The IR figures below
 assume a bump at every position in the next table and at no other.
 
@@ -159,7 +159,7 @@ assume a bump at every position in the next table and at no other.
 
 That is 55 bumps, 28 for VDD and 27 for VSS, with 112 and 108 feed points.
 Under each pad the VSS strap lies 1.8 um west of the pad centre and the VDD
-strap 1.8 um east of it, and a bump feeds only the strap of its own net.
+strap 1.8 um east of it, and a bump feeds only the strap of its net.
 
 The static drop limit of 2% on each rail is shared as 1.5% in the top and
 0.5% in the tile (the specification, IR drop and macro power). Sign-off feeds
@@ -198,7 +198,7 @@ measured. M8 and M9 are unchanged by it.
 Clock insertion delay
 ---------------------
 
-Every port budget of the block counts from the mean clock arrival at its own
+Every port budget of the block counts from the mean clock arrival at its
 registers, so the chip's clock tree must balance the ``clk`` and ``apb_pclk``
 pins of each instance to these arrivals. They were measured by sign-off on the
 routed top of top-route-6, from the clock pin, which the constraints drive
@@ -244,7 +244,7 @@ it is asserted. Bring the block up in this order:
 
 1. Start ``clk`` and ``apb_pclk``, with ``scan_en`` and ``test_mode`` low.
 2. Assert ``rst_n`` and ``apb_presetn`` and hold each low for at least 8
-   cycles of its own clock. Keep ``clk`` running during an APB reset as
+   cycles of its clock. Keep ``clk`` running during an APB reset as
    well, because the core half of the APB bridge takes ``apb_presetn``
    through a synchroniser on ``clk``.
 3. Release ``rst_n``. The core leaves reset 4 ``clk`` cycles after
@@ -267,8 +267,8 @@ Resets).
      - Core domain
      - APB domain
    * - ``rst_n`` alone
-     - The pipeline is emptied, ``RUN`` is cleared and every register returns
-       to its reset value. Table contents are kept and tower words are
+     - The pipeline is emptied, ``RUN`` is cleared and the registers return
+       to their reset values. Table contents are kept and tower words are
        ignored. No frame leaves until a crossing written after a new run
        reaches the output.
      - Keeps running. Every transfer during the core reset completes with
@@ -343,7 +343,7 @@ takes from your side.
 ``apb_paddr[1:0]`` and ``apb_penable`` are not read by the block, which the
 sign-off configuration allows with a written reason.
 
-In top-signoff-3, every output meets its budget and hold is met at every
+In top-signoff-3, all outputs meet their budgets and hold is met at each
 corner and mode (+1.1 ps at FF). Setup misses in the functional mode on two
 scan inputs only, ``scan_in[74]`` into tile 6 by 30.4 ps and ``scan_in[79]``
 into tile 7 by 22.3 ps at SS. In the shift mode every path meets setup, by
@@ -448,7 +448,7 @@ Estimates
 These figures rest on estimates and not on measured views:
 
 - The fakeram macros have typical views only. Both modes derate their cells
-  by 10%, early and late, on top of the 5% of every cell. Their
+  by 10%, early and late, in place of the 5% of the other cells. Their
   clock-to-output of 218 ps and their 50 ps of setup and hold come from those
   views, and the timing of every path through them is an estimate.
 - The SRAM power is the requirements' 19.2 mW, about 27 mA at 0.7 V. Sign-off
