@@ -13,6 +13,7 @@ CHECK_TILE_SPEF ?= build/tau_tile/$(CHECK_STAGE).spef
 CHECK_TOP_SPEF ?= build/bisque_tf/$(CHECK_STAGE).spef
 CHECK_CLOCKS ?= $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
 CHECK_TILE_ODB ?= build/tau_tile/final.odb
+CHECK_TILE_FLOORPLAN_ODB ?= build/tau_tile/floorplan.odb
 CHECK_TOP_ODB ?= build/bisque_tf/final.odb
 CHECK_BENCH_LOG ?= build/signoff/bisque_tf/bench/run.test=workload.log
 CHECK_ENV := env THREADS=$(CHECK_THREADS) TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
@@ -39,11 +40,12 @@ check-flat-timing:
 check-skew:
 	$(CHECK_ENV) checks/flat_sta.sh skew
 
-# Hold buffers, SLVT share and utilization of each level's database, and the latency. Each
-# part runs even when an earlier one fails, and the target fails if any did.
+# Hold buffers and SLVT share of each routed level, the tile's utilization on its floorplan,
+# and the latency. Each part runs even when an earlier one fails, and the target fails if
+# any did.
 check-metrics:
 	status=0; \
-	$(CHECK_ENV) ODB=$(CHECK_TILE_ODB) checks/metrics.sh tau_tile || status=1; \
+	$(CHECK_ENV) ODB=$(CHECK_TILE_ODB) FLOORPLAN_ODB=$(CHECK_TILE_FLOORPLAN_ODB) checks/metrics.sh tau_tile || status=1; \
 	$(CHECK_ENV) ODB=$(CHECK_TOP_ODB) checks/metrics.sh bisque_tf || status=1; \
 	$(CHECK_ENV) checks/metrics.sh latency || status=1; \
 	exit $$status
@@ -53,6 +55,8 @@ own-checks:
 	$(MAKE) --no-print-directory -k -f $(CHECKS_MAKEFILE) $(OWN_CHECKS) && echo "PASS own-checks" || \
 	  { echo "FAIL own-checks"; exit 1; }
 
-# Show that each check fails on a broken input
+# Show that each check fails on a broken input (SELFTEST_CASES picks some, by name)
+SELFTEST_CASES ?=
 check-selftest:
-	$(CHECK_ENV) CLOCKS=$(CHECK_CLOCKS) ODB=$(CHECK_TILE_ODB) checks/selftest.sh
+	$(CHECK_ENV) CLOCKS=$(CHECK_CLOCKS) ODB=$(CHECK_TILE_ODB) FLOORPLAN_ODB=$(CHECK_TILE_FLOORPLAN_ODB) \
+	  checks/selftest.sh $(SELFTEST_CASES)

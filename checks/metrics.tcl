@@ -11,6 +11,7 @@ set hold_cells 0
 set hold_area 0.0
 set slvt_cells 0
 set slvt_area 0.0
+set standard 0.0
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -20,6 +21,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set used [expr {$used + $size}]
+  if {[string match CORE* $type] && $type ne "CORE_WELLTAP"} {
+    set standard [expr {$standard + $size}]
+  }
   if {$type ne "CORE"} {
     continue
   }
@@ -39,11 +43,16 @@ if {$cells == 0} {
   exit 1
 }
 
-# Utilization of cells, taps, memories and blocks over the core
+# Utilization over the core, of the standard cells alone and with taps, memories and blocks
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+if {$core_area <= 0} {
+  puts "ERROR: no core rows in $::env(ODB)"
+  exit 1
+}
 puts [format "METRIC cells %d area %.1f" $cells $area]
 puts [format "METRIC hold_buffers %d area %.2f share %.2f" $hold_cells $hold_area [expr {100.0 * $hold_area / $area}]]
 puts [format "METRIC slvt %d share %.2f area_share %.2f" $slvt_cells \
   [expr {100.0 * $slvt_cells / $cells}] [expr {100.0 * $slvt_area / $area}]]
-puts [format "METRIC utilization %.2f core %.1f" [expr {100.0 * $used / $core_area}] $core_area]
+puts [format "METRIC utilization cells %.2f all %.2f core %.1f" [expr {100.0 * $standard / $core_area}] \
+  [expr {100.0 * $used / $core_area}] $core_area]

@@ -3,12 +3,13 @@
 check_name=selftest
 source "$(dirname "$0")/common.sh"
 cases=("$@")
-[[ ${#cases[@]} -gt 0 ]] || cases=(reset-missing reset-unreset reset-unreset-top scan-cut scan-report timing-margin skew-limit metrics-limits metrics-latency)
+[[ ${#cases[@]} -gt 0 ]] || cases=(reset-missing reset-unreset reset-unreset-top scan-cut scan-report timing-margin skew-limit metrics-limits metrics-utilization metrics-latency)
 TILE_SYNTH=${TILE_SYNTH:-build/tau_tile/synth.v}
 TOP_SYNTH=${TOP_SYNTH:-build/bisque_tf/synth.v}
 TILE_PLACED=${TILE_PLACED:-build/tau_tile/place.v}
 TILE_CHAINS=${TILE_CHAINS:-build/tau_tile/scan_chains.txt}
 BENCH_LOG=${BENCH_LOG:-build/signoff/bisque_tf/bench/run.test=workload.log}
+FLOORPLAN_ODB=${FLOORPLAN_ODB:-build/tau_tile/floorplan.odb}
 failures=()
 
 # Run one check that must fail for the stated reason
@@ -75,6 +76,22 @@ for name in "${cases[@]}"; do
 
     metrics-limits)
       expect_fail "$name" "SLVT" env SLVT_LIMIT=1 checks/metrics.sh tau_tile ;;
+
+    # Lay the rows of a copy of the tile's floorplan into an outline 20 rows (5.4 um) lower
+    metrics-utilization)
+      need "$FLOORPLAN_ODB"
+      cat >"$scratch/short_floorplan.tcl" <<'EOF'
+read_db $::env(FLOORPLAN_ODB)
+set die [[ord::get_db_block] getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set height [expr {[ord::dbu_to_microns [$die dy]] - 5.4}]
+initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" \
+  -core_area "0.54 0.54 [expr {$width - 0.54}] [expr {$height - 0.54}]"
+write_db $::env(SHORT_ODB)
+EOF
+      SHORT_ODB=$scratch/short_floorplan.odb run 10m "$scratch/short_floorplan.log" \
+        openroad -no_splash -exit -threads "$THREADS" "$scratch/short_floorplan.tcl"
+      expect_fail "$name" "floorplan utilization" env FLOORPLAN_ODB="$scratch/short_floorplan.odb" checks/metrics.sh tau_tile ;;
 
     # Drop the latency figure from a copy of the bench log
     metrics-latency)

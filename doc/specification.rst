@@ -847,7 +847,8 @@ gave fewer and larger cells, and the outline follows from its measured area.
        0.432 um (eight sites)
    * - Height, H
      - 103.68 um
-     - 5,243 / 51.19 + 2 x 0.54 = 103.5, rounded to 384 rows of 0.27 um
+     - 5,243 / 51.19 + 2 x 0.54 = 103.5, rounded to a multiple of two rows
+       (0.54 um), 384 rows of 0.27 um
 
 These figures come from the floorplan stage of the flow (Makefile target
 ``tile-place``) on the RTL of commit cd9a677, where placement with repair
@@ -855,6 +856,39 @@ reached 3,255 um2 of cells and 63% utilization. The outline is fixed at RTL
 freeze. If the area changes before then, change the height and keep the
 width where you can. Each micron of tile width adds 8 um to the wrap, about
 8 ps, and the wrap has no margin to spare (see Wrap budget).
+
+The rounding of the outline moves the utilization off 62%. The height is
+computed from the rounded width, so the rounding of the width to eight sites
+is taken up by the height. Only the rounding of the height to two rows
+changes the core area, by at most 0.27 um of the 102.6 um core height, or
+0.26%. The scan-inserted cells therefore fill between 62 / 1.0026 = 61.84%
+and 62 / 0.9974 = 62.16% of the floorplan's core, and the tile's utilization
+must lie within 0.17 percentage points of 62% (61.83% to 62.17%). The own
+metrics check measures it on the floorplan database of the tile, which holds
+the scan netlist before taps, port buffers and the clock tree are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Cells
+     - Core
+     - Utilization
+     - Judged
+   * - Floorplan
+     - 3,250.6 um2 (19,373 cells and a tie cell)
+     - 51.192 x 102.6 um, 5,252.3 um2
+     - 61.89%
+     - yes
+   * - Routed, run tile-route-4
+     - 3,681.6 um2 of logic, 3,715 um2 with taps
+     - 5,252.3 um2
+     - 70.10%, 70.73% with taps
+     - no
+
+Both figures come from run own-checks-8. The routed figure adds the taps, the
+port buffers, the clock tree and the hold and repair cells. The check reports
+it beside the judged figure.
 
 
 Die
