@@ -49,5 +49,5 @@ done <"$scratch/$level.log"
 checked=${BASH_REMATCH[1]}
 unknown=${BASH_REMATCH[2]}
 [[ $checked -gt 0 ]] || fail "no output was checked"
-[[ $unknown -eq 0 ]] || fail "level $level: $unknown of $checked control output samples unknown after reset"
-pass "level $level: $checked control output samples known after reset"
+[[ $unknown -eq 0 ]] || fail "level $level: $unknown of $checked output samples unknown after reset"
+pass "level $level: $checked output samples known after reset"

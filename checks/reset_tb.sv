@@ -16,7 +16,7 @@ module reset_tb;
   always #0.4705 clk = ~clk;
   always #5 apb_pclk = ~apb_pclk;
 
-  // Count and report a control output that is X or Z
+  // Count and report an output that is X or Z
   task automatic check(input string name, input logic [127:0] value);
     checked++;
     if ($isunknown(value)) begin
@@ -29,7 +29,6 @@ module reset_tb;
 
 `ifdef TILE
 
-  logic [7:0]   scan_out;
   logic [3:0]   cand_valid;
   logic         cand_done;
 
@@ -57,17 +56,17 @@ module reset_tb;
     .wrap_east_in   (54'd0),
     .wrap_east_out  (),
     .scan_in        (8'd0),
-    .scan_out       (scan_out),
+    .scan_out       (),
     .scan_en        (1'b0),
     .test_mode      (1'b0)
   );
 
-  // Check the tile's outputs on every falling clock edge
+  // Check the tile's control outputs on every falling clock edge. scan_out is left out, because
+  // in functional mode it shows the last register of each chain, which may hold unreset data.
   always @(negedge clk) begin
     if (rst_n) begin
       check("cand_valid", cand_valid);
       check("cand_done", cand_done);
-      check("scan_out", scan_out);
     end
   end
 
@@ -79,7 +78,6 @@ module reset_tb;
   logic [31:0] apb_prdata;
   logic        apb_pready;
   logic        apb_pslverr;
-  logic [83:0] scan_out;
 
   bisque_tf dut (
     .clk         (clk),
@@ -101,18 +99,18 @@ module reset_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_in     (84'd0),
-    .scan_out    (scan_out),
+    .scan_out    (),
     .scan_en     (1'b0),
     .test_mode   (1'b0)
   );
 
-  // Check the frame, the scan outputs and each tile's candidates on every falling core edge
+  // Check the frame and each tile's candidates on every falling core edge, scan_out aside as in
+  // the tile
   always @(negedge clk) begin
     if (rst_n) begin
       check("cand_valid", cand_valid);
       check("cand_first", cand_first);
       check("cand_data", cand_data);
-      check("scan_out", scan_out);
       check("u_tile_0.cand_valid", {dut.u_tile_0.cand_valid, dut.u_tile_0.cand_done});
       check("u_tile_1.cand_valid", {dut.u_tile_1.cand_valid, dut.u_tile_1.cand_done});
       check("u_tile_2.cand_valid", {dut.u_tile_2.cand_valid, dut.u_tile_2.cand_done});

@@ -744,6 +744,31 @@ error, and after any reset it waits for the request to fall before it takes
 another. The outcome of each reset at the ports, and the first cycle in which
 a transfer or a tower word counts, are given in Bisque-TF interface, Resets.
 
+The four-state reset check (Icarus) releases both resets with ``scan_en`` and
+``test_mode`` low and samples these outputs on every falling edge of their
+clock for 400 core cycles. None may be unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Control outputs
+     - Data outputs held to the same rule
+   * - ``bisque_tf``
+     - ``cand_valid``, ``cand_first``, ``apb_pready``, ``apb_pslverr``
+     - ``cand_data`` (cleared outside a frame), ``apb_prdata`` (cleared
+       outside the answer cycle)
+   * - ``tau_tile``, alone and each of the eight in the top
+     - ``cand_valid``, ``cand_done``
+     -
+
+``scan_out`` is not a control output. In functional operation each bit shows
+the last register of its chain, which carries shift data and no function
+(Bisque-TF interface, Ports). A chain may end on a data register, which is
+not reset, so its ``scan_out`` bit can be unknown until the first shift. In
+the routed tile of run tile-route-4 four of the eight bits are unknown after
+reset, and the check passes on that netlist (run own-checks-8).
+
 
 Floorplan
 ---------
