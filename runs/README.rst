@@ -1023,6 +1023,17 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - own-checks-8
+     - c6aed66, data of tile-route-4
+     - tau_tile
+     - metrics PASS: utilization 61.89% on the floorplan (70.73% routed, reported), hold cells 5.87%, SLVT 18.39%; reset PASS on the RTL (4,536 samples) and the tile's synthesised and routed netlists (804 each), scan_out no longer sampled; selftest 6 of 10 cases, each failing as expected
+     -
+     -
+     -
+     -
+     -
+     - 3,682
+     - own_checks.rst
 
 Records
 -------

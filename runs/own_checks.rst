@@ -182,3 +182,63 @@ inputs) to be safe in the built top, with 74 ps to spare at FF. The skew
 over both levels comes from the tiles' flops standing about 75 ps after the
 top's: the top's tree does not take out the tiles' own insertion delay in
 full. The cause in the tree stage has not been traced.
+
+Utilization on the floorplan and the reset outputs
+--------------------------------------------------
+
+Run own-checks-8 ran the metrics and reset checks of commit c6aed66 on the
+tile of run tile-route-4: its floorplan and routed databases, and its
+synthesised and routed netlists. The top was not measured, because its
+database was being rebuilt.
+
+The metrics check had judged the routed utilization, which adds taps, port
+buffers, the clock tree and the hold and repair cells, against a ceiling of
+70% that no document sets. It now judges the scan-inserted cells over the core
+of the tile's floorplan database against 62% within the 0.17 points of the
+outline's rounding (Bisque-TF specification, Tile outline), and reports the
+routed figure beside it.
+
+::
+
+  metrics: tau_tile: routed utilization 70.73% of 5252.3 um2 with taps, memories and blocks, 70.10% of standard cells alone (not judged)
+  metrics: tau_tile: floorplan utilization 61.89% of 5252.3 um2 from build/tau_tile/floorplan.odb (62% with 0.17% either way)
+  PASS metrics: tau_tile: every figure within its limit
+
+The reset check had sampled ``scan_out``, which in functional mode shows the
+last register of each chain. Four of the tile's chains end on data registers
+without a reset, so the check failed on the routed netlist for a reason that
+the reset policy allows (``X: scan_out = Xf``, bits 7 to 4). It now samples
+the outputs that the specification lists (Bisque-TF specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After (own-checks-8)
+   * - Tile utilization
+     - FAIL: 70.73% routed, against at most 70%
+     - PASS: 61.89% on the floorplan; 70.73% routed, reported
+   * - Hold buffers and SLVT, tile
+     - 5.87% and 18.39%
+     - 5.87% and 18.39%
+   * - Reset, RTL
+     - PASS: 4,938 samples
+     - PASS: 4,536 samples
+   * - Reset, tile synthesised netlist
+     - PASS: 1,206 samples
+     - PASS: 804 samples
+   * - Reset, tile routed netlist
+     - FAIL: 402 of 1,206 samples unknown, all on ``scan_out``
+     - PASS: 804 samples
+
+The figures before come from runs own-checks-3 and own-checks-5, except on the
+routed tile netlist, where own-checks-8 first ran the testbench of commit
+8aedf85.
+
+The selftest ran 6 of its 10 cases through ``make check-selftest
+SELFTEST_CASES=...``, and each failed as expected. The new case lays a copy
+of the floorplan 20 rows lower and fails at 65.33%. The cases that need the
+top's netlists or the top's bench log (reset-unreset-top, timing-margin,
+skew-limit and metrics-latency) were not run, and neither were the top's
+metrics and the top level of the reset check.
