@@ -179,8 +179,8 @@ Closed:
   corner and mode (own-checks-6): both wraps meet setup by 90.7 ps or more,
   and every exchange path between neighbouring tiles holds by 74.3 ps or more
   at FF, so the tile's -35 ps exchange budget stands in the built top.
-Open (signoff/pending lists every open sign-off item of both levels with
-its figure):
+Open (signoff/pending lists every open sign-off item of both levels, and
+every miss of the own checks under a key without a colon, with its figure):
 
 - The top's sign-off (top-signoff-3) is SIGNOFF FAIL with 25 checks passing, among them DRC (on the 210 of 1,050 windows that the command drew) and routing. Open: two scan
   inputs into tiles 6 and 7 miss setup by up to 30.4 ps at SS, because the
