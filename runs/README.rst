@@ -1023,6 +1023,17 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - ci-12
+     - 08d5f0a
+     - both
+     - CI, 10 of 10 checks in 20 minutes; the top's function run at 3 jobs ended last, after 1,177 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_time.rst
    * - own-checks-8
      - c6aed66, data of tile-route-4
      - tau_tile
@@ -1054,5 +1065,6 @@ Records
 - top_ir.rst: where the top's static IR drop comes from, by layer group
 - tile_eco.rst: the timing ECO on the routed tile, its failed first tries and
   its result
+- ci_time.rst: where the time of CI goes, and the jobs of its parallel runs
 - signoff.csv: the figures of the last recorded sign-off run of each level,
   written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``)

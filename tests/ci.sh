@@ -6,22 +6,20 @@ export TMPDIR=/tmp
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-missed=()
+checks=(model_checks cases_current macro_libs top_function tile_function tile_flow tile_flow_fault tile_early
+  top_synth top_early)
 
-# Run one check and count it
+# Run one check, keeping its log and its verdict
 check() {
   local name=$1
   shift
   echo "ci: $name ..."
   local start=$SECONDS
   if "$@" >"$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass >"$out/$name.verdict"
     echo "ci: $name PASS ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    missed+=("$name")
+    echo fail >"$out/$name.verdict"
     echo "ci: $name FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
     tail -n 25 "$out/$name.log"
   fi
@@ -34,31 +32,38 @@ check cases_current bash -c "python3 model/gen_cases.py --out $out/cases && diff
 # Power-free macro views that the top's configuration reads
 check macro_libs make macro-libs
 
-# Bench on the RTL, both levels, beside the flow
-signoff run signoff/tau_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/tile_function" \
-  >"$out/tile_function.run.log" 2>&1 &
-tile_function=$!
-signoff run signoff/bisque_tf.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/top_function" \
-  >"$out/top_function.run.log" 2>&1 &
-top_function=$!
+# Function runs of both levels on the RTL. The top's run sets the length of CI, most of it
+# in mutants, so it takes 8 of the 15 cores and the tile's run 3. The flow's two branches
+# below share the other 4, and the tile's placement uses its 8 threads only for about
+# three minutes, while the function runs are still compiling.
+functions="lock,design,bench,coverage,mutants"
+check top_function signoff run signoff/bisque_tf.toml --only "$functions" -j 8 --out "$out/top_function" &
+check tile_function signoff run signoff/tau_tile.toml --only "$functions" -j 3 --out "$out/tile_function" &
 
-# Flow through global placement of the tile, then the views and the top's synthesis
-check tile_flow make ci-flow
-check tile_flow_fault make ci-flow-fault
-check top_synth make top-synth
+# Tile through global placement with the floorplan check, then its early sign-off
+{
+  check tile_flow make ci-flow
+  check tile_flow_fault make ci-flow-fault
+  check tile_early signoff run signoff/tau_tile.toml --early build/tau_tile/place_global.odb -j 2 --out "$out/tile_early"
+} &
 
-# Early sign-off on every level
-check tile_early signoff run signoff/tau_tile.toml --early build/tau_tile/place_global.odb --out "$out/tile_early"
-check top_early signoff run signoff/bisque_tf.toml --early build/bisque_tf/synth.v --out "$out/top_early"
+# Top's synthesis with the tile as a black box, then its early sign-off
+{
+  check top_synth make top-synth
+  check top_early signoff run signoff/bisque_tf.toml --early build/bisque_tf/synth.v -j 2 --out "$out/top_early"
+} &
+wait
 
-# Collect the function runs
-wait $tile_function
-tile_status=$?
-wait $top_function
-top_status=$?
-check tile_function bash -c "cat $out/tile_function.run.log; exit $tile_status"
-check top_function bash -c "cat $out/top_function.run.log; exit $top_status"
-
+# Count the verdicts. A check without one stopped before it could give it, and fails.
+passed=0
+missed=()
+for name in "${checks[@]}"; do
+  if [[ -f $out/$name.verdict && $(<"$out/$name.verdict") == pass ]]; then
+    passed=$((passed + 1))
+  else
+    missed+=("$name")
+  fi
+done
 echo "ci: failed checks: ${missed[*]:-none}"
-echo "$passed passed, $failed failed"
-[[ $failed -eq 0 ]]
+echo "$passed passed, ${#missed[@]} failed in $((SECONDS / 60)) min"
+[[ ${#missed[@]} -eq 0 ]]

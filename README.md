@@ -49,7 +49,7 @@ The project needs these tools on the path:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model checks, generated cases, function runs of both levels (bench and mutants), the tile through global placement with the floorplan and scan check, the top's synthesis and the early sign-off of both levels. `.ci/run` calls it. |
+| `make ci` | The test command. Model checks, generated cases, function runs of both levels (bench and mutants), the tile through global placement with the floorplan and scan check, the top's synthesis and the early sign-off of both levels. The function runs and the flow checks of each level run side by side, with their jobs sized for 15 cores. `.ci/run` calls it. |
 | `make tile-place`, `make top-place` | Synthesis, scan swap, floorplan, grid, pins and placement of a level |
 | `make check-floorplan` | Both placed levels held to the floorplan and scan targets |
 | `make wrap-timing` | Both phi-wrap directions timed flat through the eight placed tiles |
@@ -219,9 +219,14 @@ every miss of the own checks under a key without a colon, with its figure):
 - One surviving mutant of the top and three of the tile, each shown to make
   no difference at the ports for any legal input by a random comparison, not
   a proof (runs/mutants_baseline.rst).
-- CI passed on commit 5f42b2e in 24 minutes (run ci-8) and on commit
-  c3ec5b5 in 54 minutes beside the top's sign-off (run ci-11), against an
-  aim of 20; most of it is the top's mutation run.
+- CI took 24 minutes on commit 5f42b2e (run ci-8), 54 minutes on commit
+  c3ec5b5 beside the top's sign-off (run ci-11) and 20 minutes on commit
+  08d5f0a (run ci-12), against an aim of 20. In ci-11 and ci-12 the top's
+  function run at 3 jobs ended last, most of it in mutants. tests/ci.sh now
+  gives that run 8 jobs and the tile's 3, and runs the tile's and the top's
+  flow checks side by side beside them. From the figures of ci-12 this should
+  take about 13 to 14 minutes on an idle machine, which has not been measured
+  (runs/ci_time.rst).
 
 The RTL freeze and the outline table above stand, with the die_area_um2 of
 both levels' sign-off runs.
