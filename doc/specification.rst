@@ -889,8 +889,9 @@ changes the core area, by at most 0.27 um of the 102.6 um core height, or
 0.26%. The scan-inserted cells therefore fill between 62 / 1.0026 = 61.84%
 and 62 / 0.9974 = 62.16% of the floorplan's core, and the tile's utilization
 must lie within 0.17 percentage points of 62% (61.83% to 62.17%). The own
-metrics check measures it on the floorplan database of the tile, which holds
-the scan netlist before taps, port buffers and the clock tree are added.
+metrics check measures it on the floorplan database of the tile
+(``build/tau_tile/floorplan.odb``), which holds the scan netlist before taps,
+port buffers and the clock tree are added.
 
 .. list-table::
    :header-rows: 1
