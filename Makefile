@@ -47,7 +47,7 @@ TOP_EARLY_ENV := $(TOP_ENV) BLOCK_VIEWS=views_early
 .PHONY: help macro-libs bumps pictures pictures-routed signoff tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-place-global \
   tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-early top-synth top-scan top-floorplan \
   top-macros top-pdn top-pins top-place-global top-place top-cts top-route top-final \
-  wrap-timing ci ci-flow ci-flow-fault check-floorplan synthesize
+  wrap-timing ci ci-flow ci-flow-fault check-floorplan synthesize top-views
 
 help:
 	@echo "Targets (each stage reruns only when the content of its inputs changed):"
@@ -65,6 +65,7 @@ help:
 	@echo "  wrap-timing     flat timing of both wrap directions on the placed levels"
 	@echo "  pictures        placement pictures of both levels for the documents"
 	@echo "  pictures-routed pictures of both routed levels for the documents"
+	@echo "  top-views       Liberty and SPEF a corner and the abstract of the routed top"
 	@echo "  signoff         both levels to GDS, the sign-off command on each, and own-checks"
 	@echo "  own-checks      reset, scan shift, flat timing, skew and metrics of the routed levels"
 	@echo "  ci              the landing checks of tests/ci.sh"
@@ -271,6 +272,18 @@ signoff: macro-libs
 	signoff run signoff/bisque_tf.toml -j $(TOP_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
 	exit $$status
+
+# Hand-off
+# Liberty and SPEF of the routed top, one session a corner as for the tile, with the tiles timed
+# by their routed views, and the top's abstract with its M8 and M9 supply pins
+top-views: top-final tile-views
+	for corner in slow typical fast; do \
+	  $(STAGE) $(TOP)/views/bisque_tf_$$corner.lib "$(TOP)/final.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
+	    $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/views.tcl" \
+	    $(TOP_ENV) CORNER=$$corner VIEW_STAGE=final $(OPENROAD_TOP) $(SCRIPTS)/views.tcl; \
+	done
+	$(STAGE) $(TOP)/views/bisque_tf.lef "$(TOP)/final.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/abstract.tcl" \
+	  $(TOP_ENV) $(OPENROAD_TOP) $(SCRIPTS)/abstract.tcl
 
 # Checks
 ci:

@@ -27,7 +27,9 @@ close $output
 # placement reads the abstract of the tile's clock tree, and its routing the routed one, and the
 # two must be equal. Each obstructed layer gets a die-sized obstruction for the writing only, so
 # that both stages give the same full-die rectangles, whatever the cells and wires cover.
-if {$corner eq "slow"} {
+# The top's abstract needs its M8 and M9 supply pins, which flow/scripts/abstract.tcl adds in a
+# session of its own.
+if {$corner eq "slow" && $design eq "tau_tile"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set covers {}
