@@ -47,7 +47,7 @@ TOP_EARLY_ENV := $(TOP_ENV) BLOCK_VIEWS=views_early
 .PHONY: help macro-libs bumps pictures pictures-routed signoff tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-place-global \
   tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-early top-synth top-scan top-floorplan \
   top-macros top-pdn top-pins top-place-global top-place top-cts top-route top-final \
-  wrap-timing ci ci-flow ci-flow-fault check-floorplan synthesize top-views
+  wrap-timing ci ci-flow ci-flow-fault check-floorplan synthesize top-views handoff
 
 help:
 	@echo "Targets (each stage reruns only when the content of its inputs changed):"
@@ -66,6 +66,7 @@ help:
 	@echo "  pictures        placement pictures of both levels for the documents"
 	@echo "  pictures-routed pictures of both routed levels for the documents"
 	@echo "  top-views       Liberty and SPEF a corner and the abstract of the routed top"
+	@echo "  handoff         GDS, abstract, Liberty, SPEF, netlists and SDC of both routed levels"
 	@echo "  signoff         both levels to GDS, the sign-off command on each, and own-checks"
 	@echo "  own-checks      reset, scan shift, flat timing, skew and metrics of the routed levels"
 	@echo "  ci              the landing checks of tests/ci.sh"
@@ -274,6 +275,9 @@ signoff: macro-libs
 	exit $$status
 
 # Hand-off
+# Views of both routed levels for the chip
+HANDOFF := build/handoff
+
 # Liberty and SPEF of the routed top, one session a corner as for the tile, with the tiles timed
 # by their routed views, and the top's abstract with its M8 and M9 supply pins
 top-views: top-final tile-views
@@ -284,6 +288,36 @@ top-views: top-final tile-views
 	done
 	$(STAGE) $(TOP)/views/bisque_tf.lef "$(TOP)/final.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/abstract.tcl" \
 	  $(TOP_ENV) $(OPENROAD_TOP) $(SCRIPTS)/abstract.tcl
+
+# Copy the views of one level, and write its netlist with supply pins and its SDC files with the
+# port budgets as plain numbers, one session a mode and corner.
+# $(1) level, $(2) its environment, $(3) its OpenROAD command, $(4) the views that it reads
+define handoff_level
+	$(STAGE) $(HANDOFF)/$(1)/$(1).gds "build/$(1)/final.gds" cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	$(STAGE) $(HANDOFF)/$(1)/$(1).v "build/$(1)/final.v" cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	$(STAGE) $(HANDOFF)/$(1)/$(1).lef "build/$(1)/views/$(1).lef" \
+	  cp build/$(1)/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	for corner in slow typical fast; do \
+	  for view in lib spef; do \
+	    $(STAGE) $(HANDOFF)/$(1)/$(1)_$$corner.$$view "build/$(1)/views/$(1)_$$corner.$$view" \
+	      cp build/$(1)/views/$(1)_$$corner.$$view $(HANDOFF)/$(1)/$(1)_$$corner.$$view; \
+	  done; \
+	done
+	$(STAGE) $(HANDOFF)/$(1)/$(1)_pg.v "build/$(1)/final.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/netlist.tcl" \
+	  $(2) HANDOFF=$(HANDOFF)/$(1) $(3) $(SCRIPTS)/netlist.tcl
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    $(STAGE) $(HANDOFF)/$(1)/$(1)_$${mode}_$$corner.sdc "build/$(1)/final.odb \
+	      build/$(1)/views/$(1)_$$corner.spef constraints/$(1)/$$mode.sdc /opt/signoff/sdc.tcl $(4) \
+	      $(SCRIPTS)/common.tcl $(SCRIPTS)/plain_sdc.tcl" \
+	      $(2) HANDOFF=$(HANDOFF)/$(1) CORNER=$$corner MODE=$$mode $(3) $(SCRIPTS)/plain_sdc.tcl; \
+	  done; \
+	done
+endef
+
+handoff: tile-final tile-views top-final top-views
+	$(call handoff_level,tau_tile,$(TILE_ENV),$(OPENROAD),)
+	$(call handoff_level,bisque_tf,$(TOP_ENV),$(OPENROAD_TOP),$(TILE_VIEWS))
 
 # Checks
 ci:
