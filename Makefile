@@ -47,7 +47,8 @@ TOP_EARLY_ENV := $(TOP_ENV) BLOCK_VIEWS=views_early
 .PHONY: help macro-libs bumps pictures pictures-routed signoff tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-place-global \
   tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-early top-synth top-scan top-floorplan \
   top-macros top-pdn top-pins top-place-global top-place top-cts top-route top-final \
-  wrap-timing ci ci-flow ci-flow-fault check-floorplan synthesize top-views handoff
+  wrap-timing ci ci-flow ci-flow-fault check-floorplan synthesize top-views handoff check-handoff \
+  handoff-fault
 
 help:
 	@echo "Targets (each stage reruns only when the content of its inputs changed):"
@@ -66,7 +67,7 @@ help:
 	@echo "  pictures        placement pictures of both levels for the documents"
 	@echo "  pictures-routed pictures of both routed levels for the documents"
 	@echo "  top-views       Liberty and SPEF a corner and the abstract of the routed top"
-	@echo "  handoff         GDS, abstract, Liberty, SPEF, netlists and SDC of both routed levels"
+	@echo "  handoff         GDS, abstract, Liberty, SPEF, netlists and SDC of both routed levels, checked"
 	@echo "  signoff         both levels to GDS, the sign-off command on each, and own-checks"
 	@echo "  own-checks      reset, scan shift, flat timing, skew and metrics of the routed levels"
 	@echo "  ci              the landing checks of tests/ci.sh"
@@ -275,8 +276,9 @@ signoff: macro-libs
 	exit $$status
 
 # Hand-off
-# Views of both routed levels for the chip
+# Views of both routed levels for the chip, checked against each other at the end
 HANDOFF := build/handoff
+PYTHON_EXE ?= python3
 
 # Liberty and SPEF of the routed top, one session a corner as for the tile, with the tiles timed
 # by their routed views, and the top's abstract with its M8 and M9 supply pins
@@ -318,6 +320,18 @@ endef
 handoff: tile-final tile-views top-final top-views
 	$(call handoff_level,tau_tile,$(TILE_ENV),$(OPENROAD),)
 	$(call handoff_level,bisque_tf,$(TOP_ENV),$(OPENROAD_TOP),$(TILE_VIEWS))
+	$(MAKE) --no-print-directory check-handoff
+
+# Hold the views of each level to each other and to its database, both levels even when one fails
+check-handoff:
+	status=0; \
+	$(PYTHON_EXE) flow/check_handoff.py $(HANDOFF)/tau_tile $(TILE)/final.odb || status=1; \
+	$(PYTHON_EXE) flow/check_handoff.py $(HANDOFF)/bisque_tf $(TOP)/final.odb || status=1; \
+	exit $$status
+
+# Show that the hand-off check fails on mismatches planted in a copy of the tile's views
+handoff-fault: handoff
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/faults/handoff_fault.sh $(HANDOFF)/tau_tile $(TILE)/final.odb
 
 # Checks
 ci:
