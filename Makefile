@@ -48,7 +48,7 @@ TOP_EARLY_ENV := $(TOP_ENV) BLOCK_VIEWS=views_early
   tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-early top-synth top-scan top-floorplan \
   top-macros top-pdn top-pins top-place-global top-place top-cts top-route top-final \
   wrap-timing ci ci-flow ci-flow-fault check-floorplan synthesize top-views handoff check-handoff \
-  handoff-fault
+  handoff-fault pin-order
 
 help:
 	@echo "Targets (each stage reruns only when the content of its inputs changed):"
@@ -68,6 +68,7 @@ help:
 	@echo "  pictures-routed pictures of both routed levels for the documents"
 	@echo "  top-views       Liberty and SPEF a corner and the abstract of the routed top"
 	@echo "  handoff         GDS, abstract, Liberty, SPEF, netlists and SDC of both routed levels, checked"
+	@echo "  pin-order       doc/pin_order.rst from the routed databases"
 	@echo "  signoff         both levels to GDS, the sign-off command on each, and own-checks"
 	@echo "  own-checks      reset, scan shift, flat timing, skew and metrics of the routed levels"
 	@echo "  ci              the landing checks of tests/ci.sh"
@@ -332,6 +333,10 @@ check-handoff:
 # Show that the hand-off check fails on mismatches planted in a copy of the tile's views
 handoff-fault: handoff
 	PYTHON_EXE=$(PYTHON_EXE) bash tests/faults/handoff_fault.sh $(HANDOFF)/tau_tile $(TILE)/final.odb
+
+# Write the edge pin order document from both routed databases
+pin-order: tile-final top-final
+	DATABASES="$(TILE)/final.odb $(TOP)/final.odb" $(OPENROAD) flow/pin_order.tcl
 
 # Checks
 ci:
