@@ -28,6 +28,7 @@ doc/images/tau_tile_routed.png.
 | doc/specification.rst | Function, crossing framing, pipeline and schedule, floorplan, clocking, sizes and margins |
 | doc/interface.rst | Ports, stream contract, registers, resets and every collision of requests |
 | doc/constraints.rst | Clocks, modes, port budgets and exceptions of both levels |
+| doc/pin_order.rst | Every pin of both routed levels by edge, with its layer and position (generated) |
 | doc/design_review.rst | Findings of the plan's review, their fixes and the tests that cover them |
 | runs/README.rst | Table of flow and sign-off runs, with a record of each run that decided something |
 | tests/cases/README.rst | Test cases written by the reference model |
@@ -54,6 +55,8 @@ The project needs these tools on the path:
 | `make check-floorplan` | Both placed levels held to the floorplan and scan targets |
 | `make wrap-timing` | Both phi-wrap directions timed flat through the eight placed tiles |
 | `make tile-final`, `make top-final` | Clock tree, routing, fill, final database and GDS of a level; `make tile-views` writes the tile's LEF and one Liberty file a corner from its routed database |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF of each corner, netlists with and without supply pins, and SDC files that need no sign-off helper, for both routed levels in build/handoff/, held to each other by flow/check_handoff.py (`make handoff-fault` shows it failing on planted mismatches) |
+| `make pin-order` | Writes doc/pin_order.rst, every pin of both routed levels in order along its edge |
 | `make signoff` | Both levels to GDS, `signoff run` on the tile (beside the top's build) and then the top, and `make own-checks`, outside CI; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
 | `make own-checks` | The project's own checks: four-state reset simulation, scan shift through every chain, flat timing, skew over all core flops, hold-buffer area, SLVT share, utilization and latency (`make check-selftest` shows each failing on a planted fault) |
 
