@@ -1045,6 +1045,28 @@ follows the table for each run that decided something, failed ones too.
      -
      - 3,682
      - own_checks.rst
+   * - tile-route-5
+     - 933743a (the tile's flow files of c3ec5b5), in a worktree at nice 19, 8 threads
+     - tau_tile
+     - synthesis to the final database and views: placed -0.5, after the tree +5.7 (hold -16.7 before repair), global route -17.4 (TNS -69.7, hold +4.0 after repair), detailed route 0 violations in 1 h 30 min, final +2.2 and hold -5.3 by the flow's own extraction
+     - +2.2 (final)
+     - 0.0
+     - -5.3
+     - 0
+     - 0
+     - 3,686
+     -
+   * - tile-signoff-7
+     - 8aedf85, data of tile-route-5
+     - tau_tile
+     - full sign-off, 3 jobs beside the top's placement: OPEN, 26 checks pass; slack open on 1 exchange output (west_tower_out[3], 0.4 ps short of its 803 ps budget) and 8 east exchange inputs (east_claim_in[16], 3.5 ps of hold at FF); the scan inputs hold, their 100 ps held back by the top
+     - -0.4
+     - -0.4
+     - -3.5
+     -
+     -
+     - 3,686
+     -
 
 Records
 -------
