@@ -16,8 +16,11 @@ set input [open constraints/$design/func.sdc]
 set text [string map {"\\\n" " "} [read $input]]
 close $input
 set output [open $folder/${design}_views.sdc w]
+set derates {}
 foreach line [split $text "\n"] {
-  if {![regexp {^\s*(set_driving_cell|set_timing_derate)} $line]} {
+  if {[regexp {^\s*set_timing_derate} $line]} {
+    lappend derates $line
+  } elseif {![regexp {^\s*set_driving_cell} $line]} {
     puts $output $line
   }
 }
@@ -73,10 +76,64 @@ if {$stage ne "final"} {
 set input [open $library]
 set lines [split [read $input] "\n"]
 close $input
+
+# Add the level's derates to the inputs' setup and hold arcs. write_timing_model leaves the
+# derates out, and the top derates the model's delay arcs but not its checks, so without this
+# the inputs' checks read about 10 ps better than flat timing. Each input is timed from the
+# clock port, with and without the derates, and its constraints grow by the slack lost.
+unset_input_delay [all_inputs -no_clocks]
+set_input_delay 0 -clock clk [all_inputs -no_clocks]
+proc input_slacks {} {
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    set pin [sta::get_port_pin $port]
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      dict set slacks [get_full_name $port],$property [get_property $pin $property]
+    }
+  }
+  return $slacks
+}
+set plain [input_slacks]
+foreach derate $derates {
+  eval $derate
+}
+set lost {}
+dict for {figure slack} [input_slacks] {
+  set before [dict get $plain $figure]
+  if {[string is double -strict $slack] && abs($slack) < 1e6 && abs($before) < 1e6} {
+    dict set lost $figure [expr {$before - $slack}]
+  }
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set merged {}
+set check ""
+foreach line $lines {
+  if {[info exists key]} {
+    if {![regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
+      fail "unparsed constraint of $key: $line"
+    }
+    if {![dict exists $lost $key]} {
+      fail "no slack for $key at $corner"
+    }
+    set line $head[format %.5f [expr {$value + [dict get $lost $key]}]]$tail
+    unset key
+  } elseif {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> name]} {
+    set port $name
+    set check ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+  } elseif {[regexp {timing_type} $line]} {
+    set check ""
+  } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    set key $port,slack_[expr {$check eq "setup" ? "max" : "min"}]_$edge
+  }
+  lappend merged $line
+}
+set lines $merged
 set arcs {}
 set port ""
 foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+  if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> name]} {
     set port $name
     set related ""
   } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
@@ -120,7 +177,7 @@ for {set index 0} {$index < 7} {incr index} {
 set patched {}
 foreach line $lines {
   lappend patched $line
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+  if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> name]} {
     set port $name
   } elseif {[dict exists $arcs $port] && [regexp {^(\s*)direction : output} $line -> indent]} {
     lassign [dict get $arcs $port] template loads
