@@ -1067,6 +1067,39 @@ follows the table for each run that decided something, failed ones too.
      -
      - 3,686
      -
+   * - top-place-4
+     - 06a32b0, early tile views of tile-route-5
+     - bisque_tf
+     - synthesis to placement with the M5 straps at 2.7 um and the reset pin window widened (the first try stopped in the pin stage: the straps covered the 0.4 um window), ideal clocks
+     - +18.0
+     - 0.0
+     -
+     -
+     -
+     - 8,814
+     -
+   * - top-cts-7
+     - 49f7e6a, tile views of tile-route-5 from 06a32b0
+     - bisque_tf
+     - clock tree with -balance_levels and the scan runs ordered by clock arrival: 1,209 hold cells (8,998 in top-cts-6), three root delay stages, tile pins 228.6 to 231.0 ps against 221.7 ps wanted; the views then in use gave every bus of the tile a bus-wide clock arc with the earliest delays of the pin before it (pessimistic hold)
+     - +3.0
+     - 0.0
+     - +2.4
+     -
+     -
+     - 10,525
+     -
+   * - top-route-7
+     - 49f7e6a
+     - bisque_tf
+     - global route, stopped in hold repair: no overflow, setup repaired to +0.1 ps; hold repair (2,233 endpoints) reached -8.7 ps of TNS by iteration 300 and then held -12.3 ps while it added a buffer an iteration, 1,917 buffers by iteration 1,850
+     - +0.1 (in repair)
+     -
+     - -7.9 (in repair)
+     - 0
+     -
+     -
+     -
 
 Records
 -------
