@@ -854,7 +854,7 @@ These figures come from the floorplan stage of the flow (Makefile target
 reached 3,255 um2 of cells and 63% utilization. The outline is fixed at RTL
 freeze. If the area changes before then, change the height and keep the
 width where you can. Each micron of tile width adds 8 um to the wrap, about
-8 ps, and the wrap has no margin to spare (see Wrap budget).
+9 ps, against 7 ps of spare in its worse direction (see Wrap budget).
 
 
 Die
@@ -892,8 +892,8 @@ The top region is sparse because its height follows the buffers. That room
 takes the eight row buses, the collector chain and the wrap hooks.
 
 
-Clock skew and the exchange hold
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock skew between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 100 ps of skew allowed over all core flops is shared between the levels.
 
@@ -911,96 +911,363 @@ The 100 ps of skew allowed over all core flops is shared between the levels.
    * - Total over all core flops
      - 100 ps
 
-Added up, the shares allow 30 + 50 + 30 = 110 ps between the registers of two
-neighbouring tiles, more than the limit, so only the 100 ps limit bounds that
-skew. Two neighbouring tiles need far less than the 50 ps share, because the
-top clocks all eight tile clock pins from one balanced tree at one arrival.
-The exchange hold is fixed in the tile, once for all eight copies, and the
-tile's constraints take the skew in two parts. A minimum input delay of
--35 ps covers 15 ps between the mean clock arrivals of neighbouring tiles,
-which the routed top must hold, and the 20 ps share of the flat analysis. The
-tile's own timing with its clock tree sees how far its send and receive
-registers sit from its mean (the 30 ps share) at their real values, and the
-tile's tree clocks the receive registers about 20 ps ahead of that mean
-(Bisque-TF constraints, Neighbour exchange and the hold margin). The table
-below sizes the hold cells for the worst register pair with the whole 100 ps
-against it, which bounds what the wrap budget carries.
+The tile's budgets toward the top's registers (row bus, coefficients,
+candidates and scan) carry 50 + 20 = 70 ps between the tile's mean clock and a
+top register. Between two tiles the shares are not used. The top clocks all
+eight tile clock pins from one balanced tree, so the skew between tiles is
+measured in the routed top, and the exchange and wrap budgets carry that
+figure with an allowance for a rebuild.
+
+
+Tile clock pins
+~~~~~~~~~~~~~~~
+
+Run top-pins-1 timed the clock alone in the routed top of run top-route-6,
+with the tiles' views, at SS and FF with the 5% derate. The pins fall into
+two groups, tiles 0 to 3 and tiles 4 to 7, which hang on the two branches at
+the root of the tile tree.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item (FF)
-     - Delay
-   * - Skew, capture later than launch
-     - 100 ps
-   * - Hold uncertainty
-     - 8 ps
-   * - Hold of the receive flop (SDFHx1, negative in the library, taken as 0)
-     - 0 ps
-   * - Arrival needed
-     - 108 ps
-   * - Path delay needed with the 5% early derate (108 / 0.95)
-     - 114 ps
-   * - Clock to output of the send flop (SDFHx1)
-     - about 37 ps
-   * - Channel wire
-     - about 2 ps
-   * - Hold cells to add
-     - about 75 ps
+   * - Tile
+     - SS early (ps)
+     - SS late (ps)
+     - FF early (ps)
+     - FF late (ps)
+   * - 0
+     - 205.6
+     - 235.0
+     - 154.2
+     - 175.3
+   * - 1
+     - 204.4
+     - 233.7
+     - 152.9
+     - 173.8
+   * - 2
+     - 203.7
+     - 233.1
+     - 152.7
+     - 173.8
+   * - 3
+     - 204.9
+     - 234.4
+     - 153.9
+     - 175.1
+   * - 4
+     - 190.2
+     - 218.0
+     - 140.4
+     - 160.1
+   * - 5
+     - 190.6
+     - 218.5
+     - 140.8
+     - 160.5
+   * - 6
+     - 189.3
+     - 217.1
+     - 139.8
+     - 159.5
+   * - 7
+     - 189.1
+     - 216.9
+     - 139.6
+     - 159.2
 
-About five BUFx2 cells (14 to 15 ps each at FF) on each of the 108 exchange
-inputs make 540 cells and 39 um2, about 1% of the tile's 3,900 um2 of cells
-against the limit of 8%. The same cells are about 1.9 times slower at SS (26
-to 29 ps against 14 to 15 ps at 1.44 fF in the library tables), so they add
-about 140 ps there, taken as 150 ps in the wrap budget. That delay sits in
-the wrap path, because the wrap ends in the same receive registers. The cell
-delays in this section come from the ASAP7 RVT library tables at small loads
-and are estimates.
+Within a group the pins lie within 1.9 ps of each other. Tiles 4 to 7 arrive
+15.6 ps before tiles 0 to 3 at SS and 14.0 ps before them at FF, taking the
+mid-point of early and late. The tree stage of run top-cts-6 had put all
+eight pins within 2.4 ps, so the offset between the groups comes from
+routing. Its cause has not been traced. The flat timing of run own-checks-7
+shows the same offset in the tiles' own flops.
+
+A path from tile A to tile B sees the skew K between their pins, which
+includes the 5% derate on the branches below their last common point:
+
+- setup at SS: K = A's late arrival - B's early arrival - common-path credit
+- hold at FF: K = B's late arrival - A's early arrival - common-path credit
+
+The common-path credits are those of the flat timing of own-checks-7: 14.3 ps
+at SS and 9.0 ps at FF between the two groups, and 21.7 to 28.4 ps at SS and
+14.9 to 20.0 ps at FF between neighbours within a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From tile, to tile
+     - K for setup at SS
+     - K for hold at FF
+   * - Neighbours within a group, worst
+     - 7.5 ps
+     - 5.8 ps
+   * - 3 to 4
+     - 29.9 ps
+     - -2.8 ps
+   * - 4 to 3
+     - -1.2 ps
+     - 25.7 ps
+   * - 0 to 7 (eastbound wrap)
+     - 31.6 ps
+     - -4.0 ps
+   * - 7 to 0 (westbound wrap)
+     - -3.0 ps
+     - 26.7 ps
+
+The allowance adds 10 ps to the worst measured K. Routing moved the two
+groups 15 ps apart where the tree stage saw none of it, and the two routed
+tops built so far differ by 9.6 ps in the spread of their tile pins: 7.7 ps
+in run top-route-5 (the tiles' flops of own-checks-6, less each tile's own
+spread of 45.4 ps) and 17.3 ps now. With 10 ps added, a rebuild may route
+the groups about 26 ps apart at SS. Any wider offset must be fixed in the top's tile
+tree, not carried by the tile. The flat timing of the routed levels shows it
+as lost slack on the wrap and on the exchange between tiles 3 and 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Allowance
+     - Measured K
+     - Added for a rebuild
+     - Allowance used
+   * - Setup at SS
+     - 31.6 ps
+     - 10 ps
+     - 42 ps
+   * - Hold at FF
+     - 26.7 ps
+     - 10 ps
+     - 37 ps
+
+Every tile budget counts from the tile's mean clock arrival. Note that each
+tile's own check takes its reference register at the arrival of the side it
+stands for (early where the reference captures, late where it launches), so
+a path between two tiles is charged the reference register's own derate
+twice, once in each tile. That is a tenth of the reference register's
+insertion delay: about 23 ps at SS, where the tile's own sign-off put its
+mean at 236 ps, and at least 13 ps at FF, where the send registers, which
+sit within 9.7 ps of the mean, arrive 137.6 ps after the tile pin
+(own-checks-7). The hold budget below takes the 13 ps as a credit. The setup
+budgets do not, and keep the 23 ps as margin.
+
+
+Exchange budget
+~~~~~~~~~~~~~~~
+
+A path between neighbours is split into three parts: the send side, from the
+send register's clock through its port buffer to the tile's pins, counted
+from the sending tile's mean, the channel, and the receive side, from the
+pins through the hold cells to the receive register with its setup, counted
+from the receiving tile's mean. Both sides are timed by the tile's own
+check, with 2 fF on the outputs and a ``BUFx4`` driving the inputs. The wrap
+ends in the same registers and sets both sides (see Wrap budget).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side at SS
+     - Budget
+     - Taken in tile-signoff-6
+     - Margin
+     - Port delay, 913 less the budget
+   * - Send
+     - 127 ps
+     - 118.7 ps
+     - 8.3 ps
+     - output maximum 786 ps
+   * - Receive, hold cells included
+     - 233 ps
+     - 225.5 ps
+     - 7.5 ps
+     - input maximum 680 ps
+
+Between neighbours the channel is 6 um and holds no cells. It adds about
+4 ps at SS, which shows as the first receive cell of a neighbour path
+(34.3 ps against 30.7 ps for the next hold cell, own-checks-7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour exchange, setup at SS
+     - Delay
+   * - Period less setup uncertainty (941 - 28)
+     - 913 ps
+   * - Tile pin allowance
+     - -42 ps
+   * - Send side
+     - -127 ps
+   * - Channel
+     - -4 ps
+   * - Receive side
+     - -233 ps
+   * - Spare
+     - 507 ps
+
+The hold budget keeps the send side's minimum at 0 ps, so the sending tile
+holds its pins until its own mean arrival, and gives the receiving tile the
+rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour exchange, hold at FF
+     - Delay
+   * - Tile pin allowance, the capturing tile late against the launching
+       tile early
+     - 37 ps
+   * - Credit for the reference register's derate, counted in both tiles
+     - -13 ps
+   * - Credit for the hold uncertainty, which the sending tile's own check
+       asks for and the receiving tile's asks for again
+     - -8 ps
+   * - Sending tile's pins held after its mean (output minimum)
+     - 0 ps
+   * - Earliest change at the receiving tile's pins, before its mean
+     - 16 ps
+   * - Input minimum, rounded to hold 4 ps back
+     - -20 ps
+
+With -20 ps the receiving tile of tile-signoff-6 would hold its exchange
+inputs by 10.9 ps at FF, where it missed by 4.1 ps against -35 ps. A tile
+rebuilt to -20 ps needs about 15 ps less of hold cells at FF, and those
+cells are about 2.2 times slower at SS, so its receive side would take about
+33 ps less of its 233 ps.
 
 
 Wrap budget
 ~~~~~~~~~~~
 
-The wrap runs from tile 7's east send register to tile 0's west receive
-register in one cycle, about 500 um through eight tiles and seven channels.
-Each tile crossing (a tile and its channel, about 62 um) is budgeted at 60 ps
-of buffered wire on M4 to M6. The eastbound wrap is the mirror image.
+The wrap runs from tile 7's east send registers to tile 0's west receive
+registers in one cycle, and the eastbound wrap from tile 0's west send
+registers to tile 7's east receive registers. Each passes the feedthroughs
+of all eight tiles, the six between the ends and the two end tiles, because
+each hook turns the path back into its end tile. That is eight buffer
+stages, each driving the wire across a tile and a channel. The wiring of the
+wrap is what its data path takes beyond a neighbour exchange, whose send and
+receive sides are already in the budget.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item (SS)
-     - Delay
-   * - Clock period
-     - 941 ps
-   * - Setup uncertainty
-     - -28 ps
-   * - Skew, capture earlier than launch
-     - -100 ps
-   * - Clock to output of the send flop (SDFHx1)
-     - about -85 ps
-   * - Hooks at both ends
-     - about -20 ps
-   * - Eight tile crossings at 60 ps
-     - -480 ps
-   * - Exchange hold cells at the receive register
-     - about -150 ps
-   * - 5% late derate on the 735 ps of data path above
-     - about -37 ps
-   * - Setup of the receive flop (SDFHx1)
-     - about -40 ps
-   * - Margin
-     - about 1 ps
+   * - Wire at SS (own-checks-7)
+     - Eastbound
+     - Westbound
+   * - Feedthrough stage of a middle tile, with the wire across the next
+       tile and the channel
+     - 61.1 to 61.3 ps (``BUFx3``)
+     - 63.7 to 63.8 ps (``BUFx2``)
+   * - Stages of the two end tiles
+     - 42.7 and 59.1 ps
+     - 62.0 and 42.4 ps
+   * - Eight stages
+     - 469.2 ps
+     - 486.8 ps
+   * - Hooks, as load on the send port buffer and slew at the first
+       receive cell, beyond a neighbour path
+     - 11.8 ps
+     - about 17 ps
+   * - Wiring of the wrap
+     - 481.0 ps
+     - about 504 ps
 
-With the whole 100 ps of skew against it, the wrap closes with almost no
-margin. Each tile crossing must stay within its 60 ps, and the hold cells
-must stay near 150 ps at SS. You must time both wrap directions, with the
-hold cells in place, with the flat timing script on the first placed
-floorplan, before the tile is frozen. If the wrap fails, first hold the skew
-between tile 7's send registers and tile 0's receive registers well below
-100 ps. The clock pin sits at the middle of the die, so the top's clock paths
-to tile 0 and tile 7 are mirror images. The port budgets that carry this
-budget into the tile are given in Bisque-TF constraints.
+The eastbound figure is measured: the wrap's worst path
+(``u_row_align.u_west_link.link_out[1]`` of tile 0) takes 752.6 ps from the
+send register's clock to the receive register, and the worst neighbour path
+of the same bit, from tile 7 to tile 6, takes 271.6 ps. The westbound hook
+figure is estimated from the send port buffer, which takes 43.8 ps into the
+hook's 9.6 fF against about 27 ps into a neighbour. Each micron of tile
+width adds about 9 ps to the wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrap, setup at SS
+     - Eastbound
+     - Westbound
+   * - Period less setup uncertainty (941 - 28)
+     - 913 ps
+     - 913 ps
+   * - Tile pin allowance
+     - -42 ps
+     - -42 ps
+   * - Send side
+     - -127 ps
+     - -127 ps
+   * - Wiring of the wrap
+     - -481 ps
+     - -504 ps
+   * - Receive side
+     - -233 ps
+     - -233 ps
+   * - Spare
+     - 30 ps
+     - 7 ps
+
+The westbound wrap binds. It has the longer wiring, and the allowance
+assumes that a rebuild could turn the groups around and clock tile 7 late
+against tile 0. Beyond the 7 ps, both directions keep the reference
+register's 23 ps. The budget is also conservative against the measured
+path: the flat timing's eastbound path took 844.9 ps, while the pins'
+31.6 ps, the tile's worst sides (118.7 and 225.5 ps) and the wiring add up
+to 856.8 ps.
+
+The wrap's hold check is at the same receive registers. Its data passes
+eight stages after the send register, 166.8 ps at FF on the fastest bits, so
+it meets hold at any skew within the allowance.
+
+The table gives every case at the measured pins and with the pins moved to
+the allowance (10 ps worse), from the flat timing of own-checks-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - K measured
+     - Slack, flat
+     - Slack with K at the allowance
+   * - Exchange east, tile 3 to tile 4, setup at SS
+     - 29.9 ps
+     - 556.2 ps
+     - 544.1 ps
+   * - Exchange west, tile 4 to tile 3, setup at SS
+     - -1.2 ps
+     - 588.0 ps
+     - 544.8 ps
+   * - Wrap east, tile 0 to tile 7, setup at SS
+     - 31.6 ps
+     - 68.1 ps
+     - 57.7 ps
+   * - Wrap west, tile 7 to tile 0, setup at SS
+     - -3.0 ps
+     - 112.3 ps
+     - 67.3 ps
+   * - Exchange, tile 4 (earliest) to tile 3 (latest), hold at FF
+     - 25.7 ps
+     - 56.8 ps
+     - 45.5 ps
+   * - Exchange, tile 3 to tile 4, hold at FF
+     - -2.8 ps
+     - 91.3 ps
+     - 51.5 ps
+   * - Wrap west, hold at FF
+     - 26.7 ps
+     - 236.2 ps
+     - 225.9 ps
+   * - Wrap east, hold at FF
+     - -4.0 ps
+     - 267.5 ps
+     - 226.5 ps
+
+Each tile's feedthrough is bounded in its own check to 60 ps, from
+``wrap_*_in`` at 150 ps to ``wrap_*_out`` at 703 ps (913 - 150 - 60). The
+150 ps is the send side and the hook, the view from the first tile in the
+chain. The tile's check drives the feedthrough from a ``BUFx4`` into 2 fF, so
+it reads less than a stage in the row (61.1 to 63.8 ps), and the 60 ps only
+keeps a rebuilt tile's feedthrough from growing. The wrap itself is held by
+the flat timing of the routed levels, which you must run after every rebuild
+of either level. The port budgets that carry these figures into the tile are
+given in Bisque-TF constraints.
 
 
 IR drop and macro power

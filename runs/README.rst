@@ -1023,6 +1023,17 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - top-pins-1
+     - 3ecdd6a, data of top-route-6, scratch OpenSTA session (branch budgets)
+     - bisque_tf
+     - clock arrival at the eight tile clock pins at SS and FF with the 5% derate, with the tile views then in the build folder: at SS tiles 0 to 3 at 218.4 to 220.3 ps and tiles 4 to 7 at 203.0 to 204.6 ps (mid-points), 15.6 ps apart between the groups; at FF 14.0 ps apart; the early arrivals of tiles 5 to 7 agree with top-signoff-3's reports within 0.1 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
