@@ -172,17 +172,18 @@ Tile port budgets
 -----------------
 
 A tile is timed alone, so each budget at its ports stands for the other end of
-a path in the top or in a neighbouring tile. The skew over all core flops is
-shared as 30 ps inside a tile, 50 ps across the tile clock pins and the top's
-flops, and 20 ps for the flat analysis (the specification, Clock skew and the
-exchange hold). The tiles are identical, so each tile's mean clock arrival
-sits at the same offset from its clock pin. The mean arrivals of two tiles, or
-of a tile and a top register, therefore differ by at most 50 + 20 = 70 ps, and
-that is the skew that every tile budget carries but one. The minimum delay of
-the exchange inputs carries 35 ps, because the top clocks all eight tiles from
-one balanced tree (see Neighbour exchange and the hold margin). The offset of
-a tile register from its own tile's mean, the 30 ps share, is seen at its real
-value by the tile's own analysis and is not counted again.
+a path in the top or in a neighbouring tile. The tiles are identical, so each
+tile's mean clock arrival sits at the same offset from its clock pin. The
+offset of a tile register from its own tile's mean is seen at its real value
+by the tile's own analysis and is not counted again.
+
+The budgets toward the top's registers carry 70 ps between the tile's mean and
+a top register, the 50 ps and 20 ps shares of the skew over all core flops
+(the specification, Clock skew between the levels). The exchange and wrap
+ports face other tiles, whose clock pins the top's balanced tile tree holds
+close together. They carry the skew measured between the tile clock pins of
+the routed top with an allowance for a rebuild, 42 ps for setup at SS and
+37 ps for hold at FF (the specification, Tile clock pins).
 
 Every budget below is split from 913 ps, the period less the setup
 uncertainty.
@@ -202,17 +203,17 @@ uncertainty.
      - 5 fF
    * - ``west_tower_in``, ``west_claim_in``, ``east_tower_in``,
        ``east_claim_in`` (in)
-     - 680 and -35 ps
+     - 680 and -20 ps
      -
    * - ``west_tower_out``, ``west_claim_out``, ``east_tower_out``,
        ``east_claim_out`` (out)
-     - 803 and 0 ps
+     - 786 and 0 ps
      - 2 fF
    * - ``wrap_west_in``, ``wrap_east_in`` (in)
-     - 120 and -70 ps
+     - 150 and -37 ps
      -
    * - ``wrap_west_out``, ``wrap_east_out`` (out)
-     - 733 and 140 ps
+     - 703 and 100 ps
      - 2 fF
    * - ``scan_in`` (in)
      - 700 and 100 ps
@@ -336,135 +337,95 @@ Neighbour exchange and the hold margin
 Each exchange output comes straight from a send register at the tile's edge,
 and each exchange input goes straight into a receive register. The channel
 between two tiles is 6 um wide and holds no cells, so the hold fix must sit
-in the tile, where it lands in all eight copies.
+in the tile, where it lands in all eight copies. The specification derives
+the split (Exchange budget and Wrap budget), and the table gives the port
+delays that carry it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Hold item (FF)
-     - Delay
-   * - Skew, the receiving tile's mean later than the sending tile's (15 + 20)
-     - 35 ps
-   * - Earliest change at the send pins, relative to the sending tile's mean
-       (output minimum 0)
+   * - Port delay
+     - Value
+     - Reason
+   * - Exchange output maximum
+     - 786 ps
+     - The send side gets 127 ps at SS (913 - 127)
+   * - Exchange input maximum
+     - 680 ps
+     - The receive side gets 233 ps at SS, hold cells and setup included
+   * - Exchange output minimum
      - 0 ps
-   * - Hold uncertainty
-     - 8 ps
-   * - Hold of the receive flop (``SDFHx1``)
-     - -0.4 ps
-   * - Delay needed from the pin, with the early derate ((35 + 8 - 0.4) / 0.95)
-     - 45 ps
-   * - Port buffer and three ``BUFx2`` hold cells
-     - 48 ps
-   * - The same four cells and the setup of the flop at SS
-     - about 144 ps
+     - The sending tile holds its pins until its own mean arrival
+   * - Exchange input minimum
+     - -20 ps
+     - The pins of the receiving tile can change 16 ps before its mean,
+       rounded away by 4 ps
 
-The top clocks all eight tile clock pins from one balanced tree at one
-arrival, and the tiles are identical, so the mean clocks of two tiles differ
-only by what routing adds to that tree. The input minimum of -35 ps takes
-15 ps for that and the 20 ps of the flat analysis. Note that the 15 ps has
-not been shown yet. It must be measured between the tile clock pins of the
-routed top, and until then the exchange hold is open at the top. Every other
-budget keeps the 70 ps, the maxima of the exchange and wrap ports included.
+The input minimum rests on three figures of the specification: the hold
+allowance of 37 ps between tile clock pins, the reference register's derate,
+which both tiles' checks count (13 ps at FF), and the 8 ps of hold
+uncertainty, which the sending tile's check asks for and the receiving
+tile's asks for again. A send register that leads its tile's mean is
+repaired in the sending tile's own output hold check. A receive register
+that lags its tile's mean is seen by the receiving tile's input hold check.
 
-The routed tile showed that the estimate above leaves out about 20 ps at FF.
-The receive flop's hold at FF is 6.3 ps rather than -0.4 ps, the clock derate
-adds about 16 ps with no common-path credit, and the hold cells that repair
-picks are 2.2 times slower at SS than at FF. The tile's tree therefore clocks
-the receive registers from chains of their own, 11 to 25 ps ahead of the
-tile's mean at FF and 2 to 21 ps ahead at SS in the routed tile, and the
-tile's own analysis takes that lead at its real value. The send registers
-have chains of their own as well, which keep them within 10 ps of the mean.
-The exchange hold at FF is still open by 4.1 ps on eight east inputs after
-routing (runs, Exchange hold of the routed tile, The fix in the flow).
+The tile's tree clocks the receive registers from chains of their own, 11 to
+25 ps ahead of the tile's mean at FF and 2 to 21 ps ahead at SS, and the send
+registers from chains that keep them within 10 ps of the mean. The tile of
+tile-signoff-6 was hold-fixed against -35 ps and missed by 4.1 ps on eight
+east inputs at FF. Against -20 ps it holds them by 10.9 ps, and a tile rebuilt
+to -20 ps needs about 15 ps less of hold cells at FF, which frees about 33 ps
+of its receive side at SS.
 
-The output minimum of 0 ps makes the sending tile hold its pins until its own
-mean clock arrival, so a send register that leads its tile's mean is repaired
-in the sending tile's own hold check. A receive register that lags its tile's
-mean is seen by the receiving tile's check. The send registers need no hold
-cells, because their clock to output and port buffer take about 50 ps at FF.
-
-The setup side of the exchange follows from the wrap, which ends in the same
-registers. The send side gets 110 ps at SS (output maximum 913 - 110 = 803 ps)
-and the receive side 233 ps, the hold cells included (input maximum 913 - 233
-= 680 ps). Between neighbours the path then has 913 - 70 - 110 - 233 = 500 ps
-to spare.
-
-A second review of the plan asked for the exchange inputs to be hold-fixed
-against the full 100 ps at FF and for the SS delay of those hold cells to be
-counted in the wrap's one-cycle budget before the tile is frozen. The SS delay
-is counted, in the input maximum above. The inputs are hold-fixed against
-35 ps between the tiles' means and the registers' real offsets, which is less
-than the full 100 ps and rests on the top's balanced tile tree. With 70 ps
-between the means, the routed tile missed the exchange hold by 90.1 ps at FF,
-and its hold repair stopped at the wrap's setup. An input minimum of -100 ps
-would also count the 30 ps inside the tiles a second time, because the tile's
-own analysis already adds the receive register's offset from the mean.
+The earlier minimum of -35 ps was set before the routed top could be
+measured, from 15 ps between neighbouring tile clock pins and the 20 ps share
+of the flat analysis, and it took neither credit.
 
 
 Wrap feedthrough and the wrap budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The westbound wrap runs from tile 7's east send registers through the hook
-into tile 7's ``wrap_west_in``, through all eight tiles and the seven channels,
-and through the hook from tile 0's ``wrap_west_out`` into its west receive
-registers. The eastbound wrap is the mirror image. The whole path has one
-cycle.
+into tile 7's ``wrap_west_in``, through the feedthroughs of all eight tiles
+and the seven channels, and through the hook from tile 0's ``wrap_west_out``
+into its west receive registers. The eastbound wrap is the mirror image. The
+whole path has one cycle, and its budget is in the specification (Wrap
+budget). The wrap ports only bound the feedthrough inside each tile.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item (SS)
-     - Delay
-     - Carried by
-   * - Setup uncertainty
-     - 28 ps
-     - every tile check
-   * - Skew between tile 7's and tile 0's means (50 + 20)
-     - 70 ps
-     - the budgets below
-   * - Send register to tile 7's east pins
-     - 110 ps
-     - exchange output maximum 803 ps
-   * - East hook
-     - 10 ps
-     - wrap input maximum 120 ps (110 + 10)
-   * - Eight tile crossings with their channels, 60 ps each
-     - 480 ps
-     - 913 - 120 - 733 = 60 ps in each tile
-   * - West hook
-     - 10 ps
-     - wrap output maximum 733 ps (7 x 60 + 10 + 70 + 233)
-   * - Tile 0's west pins to the receive registers, hold cells and setup
-       included
-     - 233 ps
-     - exchange input maximum 680 ps
-   * - Total
-     - 941 ps
-     -
+   * - Port delay
+     - Value
+     - Reason
+   * - Wrap input maximum
+     - 150 ps
+     - The send side's 127 ps and about 17 ps of hook at SS, as the first
+       tile in the chain sees them
+   * - Wrap output maximum
+     - 703 ps
+     - Leaves the feedthrough 60 ps (913 - 150 - 703)
+   * - Wrap input minimum
+     - -37 ps
+     - A neighbour's feedthrough can change 37 ps before this tile's mean,
+       the hold allowance between tile clock pins
+   * - Wrap output minimum
+     - 100 ps
+     - Keeps hold cells out of the feedthrough
 
-The estimates leave almost nothing on the send side, which takes 104 to
-120 ps against its 110 ps, depending on the sizes of the send flop and its
-port buffer. The receive side takes about 144 ps against its 233 ps by the
-estimates, but the routed tile kept only 7.5 ps of input setup at SS,
-because repair adds hold cells for what the estimates leave out and the
-receive registers are clocked up to 21 ps early at SS. This is the margin of
-about 1 ps in the specification (Wrap budget) stated per side, and you must
-time both wrap directions flat on the first placed floorplan, with the hold
-cells in place, before the tile is frozen.
+The feedthrough's own hold check asks for 8 ps of uncertainty and at most
+about 20 ps of the reference register's derate at FF. The two minimums give
+it 100 - 37 = 63 ps, so it meets hold at any feedthrough delay. The only
+hold check of the wrap that matters is at the receive registers of the end
+tile, which the wrap's eight buffer stages reach at least 166.8 ps after the
+send register at FF.
 
-The two wrap delays serve only to bound the feedthrough. Their sum leaves
-60 ps, and the split shown is the view from the first tile in the chain.
-Each later tile sees its input later and its output earlier, but the top
-times the whole wrap through the tiles' views. The minimum delays keep hold
-cells out of the feedthrough, and they keep the 70 ps of the general skew
-share. Tile 7's send pins change no earlier than its mean, which is at most
-70 ps before any other tile's (input minimum -70 ps). An output minimum of
-140 ps then lets every feedthrough meet hold at any delay. The only hold
-check of the wrap is at tile 0's receive registers, which are hold-fixed for
-changes from 35 ps before their own mean. Tile 7's mean lies within those
-35 ps of tile 0's, because all eight tiles hang on the one balanced tree, so
-the wrap meets hold at any feedthrough delay.
+The tile's check drives the feedthrough from a ``BUFx4`` into 2 fF, so it
+reads less than the same feedthrough in the row, where each buffer drives
+the wire across the next tile (61.1 to 63.8 ps at SS in own-checks-7). The
+60 ps therefore does not bound the wrap. It keeps a rebuilt tile's
+feedthrough from growing, and the flat timing of the routed levels holds the
+wrap itself.
 
 
 Scan ports
@@ -558,8 +519,11 @@ Limits and choices
      - The specification's limits (locked)
    * - 5% derate, and 10% on the typical-only fakeram views
      - The sign-off rules
-   * - Skew shares of 30, 50 and 20 ps, and 60 ps a tile crossing
-     - The specification, Clock skew and the exchange hold, and Wrap budget
+   * - Skew shares of 30, 50 and 20 ps
+     - The specification, Clock skew between the levels
+   * - Allowances of 42 ps (setup) and 37 ps (hold) between tile clock pins,
+       and the exchange and wrap splits
+     - The specification, Tile clock pins, Exchange budget and Wrap budget
    * - Bound of 941 ps on the crossings and asynchronous inputs
      - Project choice
    * - Every tile port budget and load

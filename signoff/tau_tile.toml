@@ -34,28 +34,29 @@ stage = "layout"
 reason = "the chains are stitched in layout, and scan_out is tied low in the RTL until then"
 
 # Port budgets, functional mode, derived in Bisque-TF constraints
-# Exchange inputs, hold-fixed for 35 ps between the tiles' mean clocks
+# Exchange inputs, 233 ps at SS for the receive side with its hold cells, and changes
+# from 20 ps before the mean, from the tile clock pins measured in the routed top
 [[timing.port]]
 name = ["west_tower_in", "west_claim_in", "east_tower_in", "east_claim_in"]
 modes = ["func"]
-input_ns = [-0.035, 0.680]
+input_ns = [-0.020, 0.680]
 
-# Exchange outputs, 110 ps at SS for the send register and its port buffer
+# Exchange outputs, 127 ps at SS for the send register and its port buffer
 [[timing.port]]
 name = ["west_tower_out", "west_claim_out", "east_tower_out", "east_claim_out"]
 modes = ["func"]
-output_ns = [0.0, 0.803]
+output_ns = [0.0, 0.786]
 
 # Wrap feedthrough, 60 ps from wrap_*_in to wrap_*_out with no hold cells
 [[timing.port]]
 name = ["wrap_west_in", "wrap_east_in"]
 modes = ["func"]
-input_ns = [-0.070, 0.120]
+input_ns = [-0.037, 0.150]
 
 [[timing.port]]
 name = ["wrap_west_out", "wrap_east_out"]
 modes = ["func"]
-output_ns = [0.140, 0.733]
+output_ns = [0.100, 0.703]
 
 # Row bus, isolation coefficients and reset from the top's registers
 [[timing.port]]
@@ -81,7 +82,7 @@ output_ns = [0.0, 0.700]
 [[timing.port]]
 name = ["wrap_west_out", "wrap_east_out"]
 modes = ["shift"]
-output_ns = [0.140, 2.35]
+output_ns = [0.100, 2.35]
 
 [[timing.port]]
 name = ["scan_in"]

@@ -34,25 +34,25 @@ set_output_delay {*}$outside -max 460 [get_ports cand_*]
 set_output_delay {*}$outside -min 0 [get_ports cand_*]
 
 # Neighbour exchange
-# The inputs take changes from 35 ps before this tile's mean clock. The top clocks all tiles from one balanced tree, which must hold
-# a neighbour's mean within 15 ps of this one's, and the flat analysis adds 20 ps. The hold cells for that skew sit at the receive
-# registers. The wrap ends in the same registers and leaves them 233 ps at SS, cells included.
+# A neighbour's pins can change 16 ps before this tile's mean: the 37 ps hold allowance between tile clock pins, less the
+# 8 ps of uncertainty and 13 ps of reference derate that the neighbour's own output check already holds them for. The
+# input minimum adds 4 ps to that. The maximums give the send side 127 ps and the receive side 233 ps, the split of the wrap.
 set exchange_inputs [get_ports {west_tower_in west_claim_in east_tower_in east_claim_in}]
 set_input_delay {*}$outside -max 680 $exchange_inputs
-set_input_delay {*}$outside -min -35 $exchange_inputs
+set_input_delay {*}$outside -min -20 $exchange_inputs
 set exchange_outputs [get_ports {west_tower_out west_claim_out east_tower_out east_claim_out}]
-set_output_delay {*}$outside -max 803 $exchange_outputs
+set_output_delay {*}$outside -max 786 $exchange_outputs
 set_output_delay {*}$outside -min 0 $exchange_outputs
 
 # Wrap feedthrough
-# The two delays leave 60 ps for wrap_*_in to wrap_*_out (941 - 28 - 120 - 733). The minimum delays keep hold cells out of the
-# feedthrough, whose far end is hold-fixed at the exchange inputs.
+# The two maximums leave 60 ps for wrap_*_in to wrap_*_out (913 - 150 - 703). The minimums give the feedthrough's own
+# hold check 63 ps, so no hold cell lands in it. The wrap's hold is checked at the far end's exchange inputs.
 set wrap_inputs [get_ports {wrap_west_in wrap_east_in}]
-set_input_delay {*}$outside -max 120 $wrap_inputs
-set_input_delay {*}$outside -min -70 $wrap_inputs
+set_input_delay {*}$outside -max 150 $wrap_inputs
+set_input_delay {*}$outside -min -37 $wrap_inputs
 set wrap_outputs [get_ports {wrap_west_out wrap_east_out}]
-set_output_delay {*}$outside -max 733 $wrap_outputs
-set_output_delay {*}$outside -min 140 $wrap_outputs
+set_output_delay {*}$outside -max 703 $wrap_outputs
+set_output_delay {*}$outside -min 100 $wrap_outputs
 
 # Scan chains
 # The scan inputs change no earlier than 100 ps after the mean clock. The top delays the
