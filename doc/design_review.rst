@@ -192,3 +192,13 @@ fixed plan. The last column names the test or run that covers the case, with
        routed top, and flat timing has not been run with this tile. The
        case is open (runs, Exchange hold of the routed tile). Skew script
        and hold-buffer area check as in row 11 and 12.
+
+
+Open
+----
+
+The exchange, wrap and feedthrough budgets of the tile were derived again
+from the tile clock pins of the routed top and the flat timing of the routed
+levels. The derivation awaits review. It is in Bisque-TF specification, Sizes
+and margins, under Tile clock pins, Exchange budget and Wrap budget. Row 16
+still gives the earlier input minimum of -35 ps.

@@ -1020,9 +1020,10 @@ groups 15 ps apart where the tree stage saw none of it, and the two routed
 tops built so far differ by 9.6 ps in the spread of their tile pins: 7.7 ps
 in run top-route-5 (the tiles' flops of own-checks-6, less each tile's own
 spread of 45.4 ps) and 17.3 ps now. With 10 ps added, a rebuild may route
-the groups about 26 ps apart at SS. Any wider offset must be fixed in the top's tile
-tree, not carried by the tile. The flat timing of the routed levels shows it
-as lost slack on the wrap and on the exchange between tiles 3 and 4.
+the groups about 26 ps apart at SS. Any wider offset must be fixed in the
+top's tile tree, not carried by the tile. The flat timing of the routed
+levels shows it as lost slack on the wrap and on the exchange between tiles
+3 and 4.
 
 .. list-table::
    :header-rows: 1
@@ -1055,13 +1056,17 @@ budgets do not, and keep the 23 ps as margin.
 Exchange budget
 ~~~~~~~~~~~~~~~
 
-A path between neighbours is split into three parts: the send side, from the
-send register's clock through its port buffer to the tile's pins, counted
-from the sending tile's mean, the channel, and the receive side, from the
-pins through the hold cells to the receive register with its setup, counted
-from the receiving tile's mean. Both sides are timed by the tile's own
-check, with 2 fF on the outputs and a ``BUFx4`` driving the inputs. The wrap
-ends in the same registers and sets both sides (see Wrap budget).
+A path between neighbours is split into three parts:
+
+- the send side, from the send register's clock through its port buffer to
+  the tile's pins, counted from the sending tile's mean
+- the channel between the two tiles
+- the receive side, from the pins through the hold cells to the receive
+  register with its setup, counted from the receiving tile's mean
+
+The tile's own check times both sides, with 2 fF on the outputs and a
+``BUFx4`` driving the inputs. The wrap ends in the same registers and sets
+both sides (see Wrap budget).
 
 .. list-table::
    :header-rows: 1

@@ -1034,6 +1034,28 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - tile-budgets-1
+     - 2b1435a (branch budgets)
+     - tau_tile
+     - ``signoff run --only lock,design``: PARTIAL, design 14 of 14 items; lock not applicable; the SDCs are not read by these checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile-budgets-2
+     - 2b1435a (branch budgets), placed database of the tile's build folder after global placement
+     - tau_tile
+     - ``signoff run --early``: PARTIAL, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3 and placement 2 of 2 items in both modes, with ideal clocks and no parasitics; slack not judged
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
