@@ -373,9 +373,9 @@ The tile's tree clocks the receive registers from chains of their own, 11 to
 25 ps ahead of the tile's mean at FF and 2 to 21 ps ahead at SS, and the send
 registers from chains that keep them within 10 ps of the mean. The tile of
 tile-signoff-6 was hold-fixed against -35 ps and missed by 4.1 ps on eight
-east inputs at FF. Against -20 ps it holds them by 10.9 ps, and a tile rebuilt
-to -20 ps needs about 15 ps less of hold cells at FF, which frees about 33 ps
-of its receive side at SS.
+east inputs at FF. Against -20 ps the same paths would hold by 10.9 ps, which
+has not been timed. A tile rebuilt to -20 ps needs about 15 ps less of hold
+cells at FF, which frees about 33 ps of its receive side at SS.
 
 The earlier minimum of -35 ps was set before the routed top could be
 measured, from 15 ps between neighbouring tile clock pins and the 20 ps share

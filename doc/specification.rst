@@ -1087,6 +1087,9 @@ both sides (see Wrap budget).
      - 7.5 ps
      - input maximum 680 ps
 
+The margins are the figures of tile-signoff-6 against the new budgets. The
+routed tile has not been timed again with them.
+
 Between neighbours the channel is 6 um and holds no cells. It adds about
 4 ps at SS, which shows as the first receive cell of a neighbour path
 (34.3 ps against 30.7 ps for the next hold cell, own-checks-7).
@@ -1134,7 +1137,8 @@ rest.
      - -20 ps
 
 With -20 ps the receiving tile of tile-signoff-6 would hold its exchange
-inputs by 10.9 ps at FF, where it missed by 4.1 ps against -35 ps. A tile
+inputs by 10.9 ps at FF, where it missed by 4.1 ps against -35 ps. That
+figure is the same paths moved by 15 ps, not a new timing run. A tile
 rebuilt to -20 ps needs about 15 ps less of hold cells at FF, and those
 cells are about 2.2 times slower at SS, so its receive side would take about
 33 ps less of its 233 ps.
