@@ -194,11 +194,163 @@ fixed plan. The last column names the test or run that covers the case, with
        and hold-buffer area check as in row 11 and 12.
 
 
-Open
-----
+Budgets between tiles
+---------------------
 
 The exchange, wrap and feedthrough budgets of the tile were derived again
-from the tile clock pins of the routed top and the flat timing of the routed
-levels. The derivation awaits review. It is in Bisque-TF specification, Sizes
-and margins, under Tile clock pins, Exchange budget and Wrap budget. Row 16
-still gives the earlier input minimum of -35 ps.
+from the tile clock pins of the routed top (Bisque-TF specification, Tile
+clock pins, Exchange budget and Wrap budget, and Bisque-TF constraints, Tile
+port budgets). This review read those sections in full, with the SDCs and
+sign-off configurations of both levels, the rows of the runs they cite and
+the run records of the exchange hold and of the top's clock tree. The cases were worked by hand from the flat timing reports of
+own-checks-7 and the pin arrivals of top-pins-1: the exchange from tile 3 to
+tile 4 and back, both wraps, and hold from the earliest tile clocks (tiles 4
+and 7) to the latest (tiles 3 and 0), with setup at SS and hold at SS and FF.
+The exchange and wrap ports of the rebuilt tile were timed with the new SDC
+in run tile-budgets-3. The reports of tile-signoff-6 are no longer in the
+build folder, so its figures are taken from the runs record. No flat timing,
+no top timing and no tile sign-off has been run with the new budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Shown by
+   * - 17
+     - The hold budget takes 13 ps of credit for the reference register's
+       derate, on the premise that the sending tile's output check takes the
+       reference at its late arrival and the receiving tile's input check at
+       its early one. The checks take it at one arrival in both tiles, the
+       early one in hold and the late one in setup, so the derate cancels
+       between the two tiles. With an output minimum of 0 ps and an input
+       minimum of -20 ps, the two tiles' own checks then cover 8 + 20 ps of
+       skew between their clock pins, plus the channel (about 2 ps at FF),
+       against the allowance of 37 ps. With tile 3 clocked 37 ps late
+       against tile 4 at FF, which the allowance permits, a tile that meets
+       both of its own hold checks by 0 ps misses the exchange hold by about
+       7 ps. At the measured 25.7 ps the same tile holds by about 4 ps.
+     - high
+     - Set the exchange input minimum to -30 ps in both modes and in the
+       sign-off configuration. Drop the derate credit from the Exchange
+       budget table, from the last paragraph of Tile clock pins and from
+       the feedthrough's hold reasoning in Bisque-TF constraints. With
+       -30 ps the checks cover 40 ps at FF and 42 ps at SS. The rebuilt tile
+       then holds its exchange inputs by 1.5 ps and the tile of
+       tile-signoff-6 by 0.9 ps, and a rebuild frees about 11 ps of the
+       receive side at SS, not 33 ps.
+     - Run tile-budgets-3 and the later sign-off of the rebuilt tile at FF:
+       the reference register (``g_slot[0].u_slot.u_isolation0.difference_sum[15]``)
+       stands at 141.8 ps in the output hold check of ``east_claim_out[14]``
+       and in the input hold check of ``east_claim_in[16]``, and at 164.8 ps
+       at both ends of ``wrap_east_in[49]`` to ``wrap_east_out[49]``. At SS
+       it stands at 217.1 ps in both hold checks and 255.2 ps in the output
+       setup check. Hand calculation from these reports and top-pins-1.
+   * - 18
+     - Hold at SS is not derived, although hold is timed at SS and FF
+       (Bisque-TF specification, Clocks and modes) and the tile's sign-off
+       checks hold at SS with the same input minimum. The pins give more hold skew at SS than at FF: 29.9 ps
+       from tile 4 to tile 3 and 31.6 ps from tile 7 to tile 0 (late less
+       early less 14.3 ps of common path), against 25.7 and 26.7 ps at FF.
+       With 10 ps for a rebuild the exchange needs 39.9 ps at SS, and
+       -20 ps covers about 32 ps there (8 + 20 + 4 ps of channel).
+     - medium
+     - Add SS rows to the hold allowance and to the exchange hold table.
+       The -30 ps of row 17 covers 42 ps at SS. Nothing fails in the built
+       levels, where the flat exchange hold at SS is +132.9 ps.
+     - Hand calculation from the top-pins-1 table and the SS flat report of
+       own-checks-7.
+   * - 19
+     - The setup split holds at SS. The exchange from tile 3 to tile 4 and
+       back takes 42 + 127 + 4 + 233 + 28 = 434 ps of the 941 ps period, the
+       eastbound wrap 42 + 127 + 481 + 233 + 28 = 911 ps and the westbound
+       wrap 42 + 127 + 504 + 233 + 28 = 934 ps. For the reason of row 17 the
+       reference register's derate gives the setup budgets none of the
+       further 23 ps that the specification counts as margin, so the
+       westbound wrap keeps exactly 7 ps.
+     - low
+     - The setup budgets stand. Remove the 23 ps of margin from Tile clock
+       pins and Wrap budget.
+     - Hand calculation. Flat slack in own-checks-7: wraps +112.3 and
+       +68.1 ps, exchange from tile 3 to tile 4 +556.2 ps and back
+       +588.0 ps. Run tile-budgets-3 at SS: send side 110.4 ps of 127 ps,
+       receive side 217.5 ps of 233 ps.
+   * - 20
+     - The feedthrough bound of 60 ps does not keep a rebuilt tile's
+       feedthrough from growing. The rebuilt tile's own check reads 49.7 ps
+       for its worst feedthrough at SS, so each feedthrough can slow by
+       about 10 ps and the tile still pass its sign-off. Eight such stages
+       add about 80 ps to each wrap, against 7 ps of spare in the westbound
+       budget and 68.1 ps of flat slack in the eastbound wrap.
+     - medium
+     - Bound the feedthrough at what the tile used by the flat timing reads
+       in its own check, plus the wrap's spare shared over the eight tiles
+       (under 1 ps each), and derive the figure in Bisque-TF constraints.
+       Until then the flat wrap must be timed after every rebuild of the
+       tile.
+     - Run tile-budgets-3 and the later sign-off of the rebuilt tile:
+       ``wrap_east_in[49]`` to ``wrap_east_out[49]`` +10.3 ps against
+       60 ps. Stages of 61.1 to 63.8 ps in the SS flat report of
+       own-checks-7.
+   * - 21
+     - Nothing checks the allowances of 42 ps for setup and 37 ps for hold
+       between tile clock pins. The sign-off command does not judge whether
+       the levels' budgets match, and the flat timing script reports slack
+       and flop skew only. The present slack (56.8 ps of exchange hold at
+       FF, 68.1 ps of wrap setup) would hide a top beyond the allowance
+       until a rebuilt tile uses its budget. The 10 ps added for a rebuild
+       rests on two routed tops, and the 15.6 ps between the two groups of
+       tile pins has no traced cause.
+     - medium
+     - Let the flat timing script report the pin skew of each neighbour pair
+       and of tiles 0 and 7, with the common-path credit, for setup at SS
+       and hold at SS and FF, and fail above the allowances. Trace the
+       offset between the groups before the top is rebuilt.
+     - Top-pins-1. The sign-off command's help on levels. The flat timing
+       script.
+   * - 22
+     - The top's sign-off times the paths between tiles through the tiles'
+       Liberty views, which on this branch carry one clock-to-output arc per
+       output, from the latest path. Its hold result between tiles is
+       therefore optimistic, as it was on the candidate outputs, and
+       top-signoff-3 does not confirm the exchange hold. The top's SDCs
+       otherwise agree with the tile's in period, uncertainty and derate.
+     - low
+     - Take the views with the earliest arc (main, commit 06a32b0) into this
+       branch before the next top sign-off. Until then only flat figures
+       count for the exchange hold.
+     - Own-checks-7, hold -42.0 ps at FF into
+       ``u_collect_7.east_pair[52]``, which top-signoff-3 passes.
+   * - 23
+     - Row 16, the README status and the tile's two pending rows still give
+       the -35 ps exchange minimum and the 803 ps output budget. Once the
+       tile is signed off with the new budgets, the pending row for output
+       setup covers nothing and must be removed.
+     - low
+     - Update them with the next tile sign-off on the new budgets.
+     - README, Status. Pending rows of ``tau_tile``.
+   * - 24
+     - The measured figures of the derivation hold. Every K in the pin table
+       follows from the pin arrivals and the common-path credits, which
+       match the flat reports (14.3 and 9.0 ps between the groups, 21.7 to
+       28.4 ps and 14.9 to 20.0 ps within them). The stage delays, the wrap
+       path of 752.6 ps, the 166.8 ps of feedthrough at FF and every flat
+       slack in the case table match own-checks-7. The neighbour path from
+       tile 7 to tile 6 reads 271.9 ps there, 0.3 ps more than the 271.6 ps
+       given, which changes nothing.
+     - none
+     - The figures stand.
+     - Hand check against the SS and FF flat reports of own-checks-7 and
+       the SS reports of top-signoff-3 (tiles 5 to 7 within 0.1 ps).
+
+The setup budgets (exchange outputs 786 ps, exchange inputs 680 ps, wrap
+inputs 150 ps and wrap outputs 703 ps) can stand once the text of row 19 is
+corrected, and the feedthrough bound must be tightened as in row 20. The
+exchange input minimum of -20 ps cannot stand as written, because it rests
+on a credit that the checks do not give. The wrap minimums of -37 and 100 ps
+stand. The feedthrough meets hold at any delay, and the wrap's hold falls at
+the receive registers, which the data reaches through 166.8 ps of buffers at
+FF.

@@ -1056,6 +1056,17 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - tile-budgets-3
+     - 0fa057b (branch budgets), the rebuilt tile's database and SS and FF parasitics from its later sign-off in the build folder, scratch OpenSTA session with this branch's func.sdc
+     - tau_tile
+     - exchange and wrap ports only: at SS output setup +16.6 ps (west_tower_out[3]), exchange input setup +15.5 ps, feedthrough +10.3 ps (49.7 of 60 ps), exchange hold +45.8 ps; at FF exchange hold +11.5 ps (east_claim_in[16]) and output hold +31.4 ps; the reference register takes one arrival in the input and the output checks alike, early in hold (141.8 ps at FF, 217.1 ps at SS) and late in setup (164.8 ps at FF, 255.2 ps at SS)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
