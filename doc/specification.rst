@@ -744,6 +744,31 @@ error, and after any reset it waits for the request to fall before it takes
 another. The outcome of each reset at the ports, and the first cycle in which
 a transfer or a tower word counts, are given in Bisque-TF interface, Resets.
 
+The four-state reset check (Icarus) releases both resets with ``scan_en`` and
+``test_mode`` low and samples these outputs on every falling edge of their
+clock for 400 core cycles. None may be unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Control outputs
+     - Data outputs held to the same rule
+   * - ``bisque_tf``
+     - ``cand_valid``, ``cand_first``, ``apb_pready``, ``apb_pslverr``
+     - ``cand_data`` (cleared outside a frame), ``apb_prdata`` (cleared
+       outside the answer cycle)
+   * - ``tau_tile``, alone and each of the eight in the top
+     - ``cand_valid``, ``cand_done``
+     -
+
+``scan_out`` is not a control output. In functional operation each bit shows
+the last register of its chain, which carries shift data and no function
+(Bisque-TF interface, Ports). A chain may end on a data register, which is
+not reset, so its ``scan_out`` bit can be unknown until the first shift. In
+the routed tile of run tile-route-4 four of the eight bits are unknown after
+reset, and the check passes on that netlist (run own-checks-8).
+
 
 Floorplan
 ---------
@@ -847,7 +872,8 @@ gave fewer and larger cells, and the outline follows from its measured area.
        0.432 um (eight sites)
    * - Height, H
      - 103.68 um
-     - 5,243 / 51.19 + 2 x 0.54 = 103.5, rounded to 384 rows of 0.27 um
+     - 5,243 / 51.19 + 2 x 0.54 = 103.5, rounded to a multiple of two rows
+       (0.54 um), 384 rows of 0.27 um
 
 These figures come from the floorplan stage of the flow (Makefile target
 ``tile-place``) on the RTL of commit cd9a677, where placement with repair
@@ -855,6 +881,40 @@ reached 3,255 um2 of cells and 63% utilization. The outline is fixed at RTL
 freeze. If the area changes before then, change the height and keep the
 width where you can. Each micron of tile width adds 8 um to the wrap, about
 9 ps, against 7 ps of spare in its worse direction (see Wrap budget).
+
+The rounding of the outline moves the utilization off 62%. The height is
+computed from the rounded width, so the rounding of the width to eight sites
+is taken up by the height. Only the rounding of the height to two rows
+changes the core area, by at most 0.27 um of the 102.6 um core height, or
+0.26%. The scan-inserted cells therefore fill between 62 / 1.0026 = 61.84%
+and 62 / 0.9974 = 62.16% of the floorplan's core, and the tile's utilization
+must lie within 0.17 percentage points of 62% (61.83% to 62.17%). The own
+metrics check measures it on the floorplan database of the tile
+(``build/tau_tile/floorplan.odb``), which holds the scan netlist before taps,
+port buffers and the clock tree are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Cells
+     - Core
+     - Utilization
+     - Judged
+   * - Floorplan
+     - 3,250.6 um2 (19,373 cells and a tie cell)
+     - 51.192 x 102.6 um, 5,252.3 um2
+     - 61.89%
+     - yes
+   * - Routed, run tile-route-4
+     - 3,681.6 um2 of logic, 3,715 um2 with taps
+     - 5,252.3 um2
+     - 70.10%, 70.73% with taps
+     - no
+
+Both figures come from run own-checks-8. The routed figure adds the taps, the
+port buffers, the clock tree and the hold and repair cells. The check reports
+it beside the judged figure.
 
 
 Die

@@ -1023,6 +1023,50 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - ci-12
+     - 08d5f0a
+     - both
+     - CI, 10 of 10 checks in 20 minutes; the top's function run at 3 jobs ended last, after 1,177 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_time.rst
+   * - own-checks-8
+     - c6aed66, data of tile-route-4
+     - tau_tile
+     - metrics PASS: utilization 61.89% on the floorplan (70.73% routed, reported), hold cells 5.87%, SLVT 18.39%; reset PASS on the RTL (4,536 samples) and the tile's synthesised and routed netlists (804 each), scan_out no longer sampled; selftest 6 of 10 cases, each failing as expected
+     -
+     -
+     -
+     -
+     -
+     - 3,682
+     - own_checks.rst
+   * - tile-route-5
+     - 933743a (the tile's flow files of c3ec5b5), in a worktree at nice 19, 8 threads
+     - tau_tile
+     - synthesis to the final database and views: placed -0.5, after the tree +5.7 (hold -16.7 before repair), global route -17.4 (TNS -69.7, hold +4.0 after repair), detailed route 0 violations in 1 h 30 min, final +2.2 and hold -5.3 by the flow's own extraction
+     - +2.2 (final)
+     - 0.0
+     - -5.3
+     - 0
+     - 0
+     - 3,686
+     -
+   * - tile-signoff-7
+     - 8aedf85, data of tile-route-5
+     - tau_tile
+     - full sign-off, 3 jobs beside the top's placement: OPEN, 26 checks pass; slack open on 1 exchange output (west_tower_out[3], 0.4 ps short of its 803 ps budget) and 8 east exchange inputs (east_claim_in[16], 3.5 ps of hold at FF); the scan inputs hold, their 100 ps held back by the top
+     - -0.4
+     - -0.4
+     - -3.5
+     -
+     -
+     - 3,686
+     -
    * - top-pins-1
      - 3ecdd6a, data of top-route-6, scratch OpenSTA session (branch budgets)
      - bisque_tf
@@ -1087,5 +1131,6 @@ Records
 - top_ir.rst: where the top's static IR drop comes from, by layer group
 - tile_eco.rst: the timing ECO on the routed tile, its failed first tries and
   its result
+- ci_time.rst: where the time of CI goes, and the jobs of its parallel runs
 - signoff.csv: the figures of the last recorded sign-off run of each level,
   written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``)
