@@ -182,8 +182,8 @@ a top register, the 50 ps and 20 ps shares of the skew over all core flops
 (the specification, Clock skew between the levels). The exchange and wrap
 ports face other tiles, whose clock pins the top's balanced tile tree holds
 close together. They carry the skew measured between the tile clock pins of
-the routed top with an allowance for a rebuild, 42 ps for setup at SS and
-37 ps for hold at FF (the specification, Tile clock pins).
+the routed top with an allowance for a rebuild: 42 ps for setup at SS, and
+for hold 37 ps at FF and 42 ps at SS (the specification, Tile clock pins).
 
 Every budget below is split from 913 ps, the period less the setup
 uncertainty.
@@ -203,7 +203,7 @@ uncertainty.
      - 5 fF
    * - ``west_tower_in``, ``west_claim_in``, ``east_tower_in``,
        ``east_claim_in`` (in)
-     - 680 and -20 ps
+     - 680 and -30 ps
      -
    * - ``west_tower_out``, ``west_claim_out``, ``east_tower_out``,
        ``east_claim_out`` (out)
@@ -357,29 +357,32 @@ delays that carry it.
      - 0 ps
      - The sending tile holds its pins until its own mean arrival
    * - Exchange input minimum
-     - -20 ps
-     - The pins of the receiving tile can change 16 ps before its mean,
-       rounded away by 4 ps
+     - -30 ps
+     - The pins of the receiving tile can change 30 ps before its mean at
+       SS and 27 ps before it at FF
 
-The input minimum rests on three figures of the specification: the hold
-allowance of 37 ps between tile clock pins, the reference register's derate,
-which both tiles' checks count (13 ps at FF), and the 8 ps of hold
-uncertainty, which the sending tile's check asks for and the receiving
-tile's asks for again. A send register that leads its tile's mean is
-repaired in the sending tile's own output hold check. A receive register
-that lags its tile's mean is seen by the receiving tile's input hold check.
+The input minimum rests on the hold allowance between tile clock pins
+(42 ps at SS, 37 ps at FF), the 8 ps of hold uncertainty, which the sending
+tile's check asks for and the receiving tile's asks for again, and the
+channel (about 4 ps at SS and 2 ps at FF). The reference register's derate
+gives no credit. Each tile's check takes that register at one arrival in
+the input and the output checks alike, so the derate cancels between the
+two tiles. A send register that leads its tile's mean is repaired in the
+sending tile's own output hold check. A receive register that lags its
+tile's mean is seen by the receiving tile's input hold check.
 
 The tile's tree clocks the receive registers from chains of their own, 11 to
 25 ps ahead of the tile's mean at FF and 2 to 21 ps ahead at SS, and the send
 registers from chains that keep them within 10 ps of the mean. The tile of
 tile-signoff-6 was hold-fixed against -35 ps and missed by 4.1 ps on eight
-east inputs at FF. Against -20 ps the same paths would hold by 10.9 ps, which
-has not been timed. A tile rebuilt to -20 ps needs about 15 ps less of hold
-cells at FF, which frees about 33 ps of its receive side at SS.
+east inputs at FF. Against -30 ps the same paths would hold by 0.9 ps, which
+has not been timed. A tile rebuilt to -30 ps needs about 5 ps less of hold
+cells at FF, which frees about 11 ps of its receive side at SS.
 
 The earlier minimum of -35 ps was set before the routed top could be
 measured, from 15 ps between neighbouring tile clock pins and the 20 ps share
-of the flat analysis, and it took neither credit.
+of the flat analysis, and it took no credit for the uncertainty or the
+channel.
 
 
 Wrap feedthrough and the wrap budget
@@ -413,9 +416,10 @@ budget). The wrap ports only bound the feedthrough inside each tile.
      - 100 ps
      - Keeps hold cells out of the feedthrough
 
-The feedthrough's own hold check asks for 8 ps of uncertainty and at most
-about 20 ps of the reference register's derate at FF. The two minimums give
-it 100 - 37 = 63 ps, so it meets hold at any feedthrough delay. The only
+The feedthrough's own hold check takes the reference register at one arrival
+at both ends, so it asks only for the 8 ps of hold uncertainty. The two
+minimums give it 100 - 37 = 63 ps, so it meets hold at any feedthrough
+delay. The only
 hold check of the wrap that matters is at the receive registers of the end
 tile, which the wrap's eight buffer stages reach at least 166.8 ps after the
 send register at FF.
@@ -521,8 +525,9 @@ Limits and choices
      - The sign-off rules
    * - Skew shares of 30, 50 and 20 ps
      - The specification, Clock skew between the levels
-   * - Allowances of 42 ps (setup) and 37 ps (hold) between tile clock pins,
-       and the exchange and wrap splits
+   * - Allowances of 42 ps (setup at SS), 37 ps (hold at FF) and 42 ps
+       (hold at SS) between tile clock pins, and the exchange and wrap
+       splits
      - The specification, Tile clock pins, Exchange budget and Wrap budget
    * - Bound of 941 ps on the crossings and asynchronous inputs
      - Project choice

@@ -242,6 +242,14 @@ no top timing and no tile sign-off has been run with the new budgets.
        then holds its exchange inputs by 1.5 ps and the tile of
        tile-signoff-6 by 0.9 ps, and a rebuild frees about 11 ps of the
        receive side at SS, not 33 ps.
+
+       Applied. Both tile SDCs set -30 ps, and the tile's sign-off
+       configuration holds them to it in both modes. The specification's
+       Exchange budget and Tile clock pins and the feedthrough's hold in
+       Bisque-TF constraints take no derate credit any more, and both
+       documents give the receive side's gain from a rebuild as about 11 ps
+       at SS. The margins of 1.5 and 0.9 ps are the timed paths moved by 10
+       and 5 ps, not a new timing run.
      - Run tile-budgets-3 and the later sign-off of the rebuilt tile at FF:
        the reference register (``g_slot[0].u_slot.u_isolation0.difference_sum[15]``)
        stands at 141.8 ps in the output hold check of ``east_claim_out[14]``
@@ -261,6 +269,11 @@ no top timing and no tile sign-off has been run with the new budgets.
      - Add SS rows to the hold allowance and to the exchange hold table.
        The -30 ps of row 17 covers 42 ps at SS. Nothing fails in the built
        levels, where the flat exchange hold at SS is +132.9 ps.
+
+       Applied. Tile clock pins gives the SS hold skew and a hold allowance
+       of 42 ps at SS (31.6 ps measured and 10 ps for a rebuild). The
+       exchange hold table has an SS column, which binds: 42 - 8 - 4 ps
+       gives exactly the -30 ps minimum.
      - Hand calculation from the top-pins-1 table and the SS flat report of
        own-checks-7.
    * - 19
@@ -274,6 +287,10 @@ no top timing and no tile sign-off has been run with the new budgets.
      - low
      - The setup budgets stand. Remove the 23 ps of margin from Tile clock
        pins and Wrap budget.
+
+       Applied. Neither section counts the 23 ps any more, and Tile clock
+       pins says that the reference register's derate gives the budgets
+       neither credit nor margin. The setup budgets are unchanged.
      - Hand calculation. Flat slack in own-checks-7: wraps +112.3 and
        +68.1 ps, exchange from tile 3 to tile 4 +556.2 ps and back
        +588.0 ps. Run tile-budgets-3 at SS: send side 110.4 ps of 127 ps,

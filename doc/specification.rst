@@ -1047,7 +1047,7 @@ A path from tile A to tile B sees the skew K between their pins, which
 includes the 5% derate on the branches below their last common point:
 
 - setup at SS: K = A's late arrival - B's early arrival - common-path credit
-- hold at FF: K = B's late arrival - A's early arrival - common-path credit
+- hold at FF and SS: K = B's late arrival - A's early arrival - common-path credit
 
 The common-path credits are those of the flat timing of own-checks-7: 14.3 ps
 at SS and 9.0 ps at FF between the two groups, and 21.7 to 28.4 ps at SS and
@@ -1075,6 +1075,10 @@ at SS and 9.0 ps at FF between the two groups, and 21.7 to 28.4 ps at SS and
      - -3.0 ps
      - 26.7 ps
 
+Hold is also timed at SS (see Clocks and modes), where the pins give more
+skew than at FF: 29.9 ps from tile 4 to tile 3 and 31.6 ps from tile 7 to
+tile 0, against 25.7 and 26.7 ps at FF.
+
 The allowance adds 10 ps to the worst measured K. Routing moved the two
 groups 15 ps apart where the tree stage saw none of it, and the two routed
 tops built so far differ by 9.6 ps in the spread of their tile pins: 7.7 ps
@@ -1100,17 +1104,17 @@ levels shows it as lost slack on the wrap and on the exchange between tiles
      - 26.7 ps
      - 10 ps
      - 37 ps
+   * - Hold at SS
+     - 31.6 ps
+     - 10 ps
+     - 42 ps
 
-Every tile budget counts from the tile's mean clock arrival. Note that each
-tile's own check takes its reference register at the arrival of the side it
-stands for (early where the reference captures, late where it launches), so
-a path between two tiles is charged the reference register's own derate
-twice, once in each tile. That is a tenth of the reference register's
-insertion delay: about 23 ps at SS, where the tile's own sign-off put its
-mean at 236 ps, and at least 13 ps at FF, where the send registers, which
-sit within 9.7 ps of the mean, arrive 137.6 ps after the tile pin
-(own-checks-7). The hold budget below takes the 13 ps as a credit. The setup
-budgets do not, and keep the 23 ps as margin.
+Every tile budget counts from the tile's mean clock arrival. Each tile's own
+check takes its reference register at one arrival in the input and the
+output checks alike, the early one in hold and the late one in setup (run
+tile-budgets-3). The reference register's derate therefore cancels between
+the sending and the receiving tile, and the budgets take neither credit nor
+margin from it.
 
 
 Exchange budget
@@ -1152,7 +1156,8 @@ routed tile has not been timed again with them.
 
 Between neighbours the channel is 6 um and holds no cells. It adds about
 4 ps at SS, which shows as the first receive cell of a neighbour path
-(34.3 ps against 30.7 ps for the next hold cell, own-checks-7).
+(34.3 ps against 30.7 ps for the next hold cell, own-checks-7), and about
+2 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -1174,34 +1179,47 @@ Between neighbours the channel is 6 um and holds no cells. It adds about
 
 The hold budget keeps the send side's minimum at 0 ps, so the sending tile
 holds its pins until its own mean arrival, and gives the receiving tile the
-rest.
+rest. SS binds, and the input minimum of -30 ps serves both corners.
 
 .. list-table::
    :header-rows: 1
 
-   * - Neighbour exchange, hold at FF
-     - Delay
+   * - Neighbour exchange, hold
+     - FF
+     - SS
    * - Tile pin allowance, the capturing tile late against the launching
        tile early
      - 37 ps
-   * - Credit for the reference register's derate, counted in both tiles
-     - -13 ps
+     - 42 ps
    * - Credit for the hold uncertainty, which the sending tile's own check
        asks for and the receiving tile's asks for again
      - -8 ps
+     - -8 ps
+   * - Channel
+     - -2 ps
+     - -4 ps
    * - Sending tile's pins held after its mean (output minimum)
      - 0 ps
+     - 0 ps
    * - Earliest change at the receiving tile's pins, before its mean
-     - 16 ps
-   * - Input minimum, rounded to hold 4 ps back
-     - -20 ps
+     - 27 ps
+     - 30 ps
+   * - Input minimum
+     - -30 ps
+     - -30 ps
 
-With -20 ps the receiving tile of tile-signoff-6 would hold its exchange
-inputs by 10.9 ps at FF, where it missed by 4.1 ps against -35 ps. That
-figure is the same paths moved by 15 ps, not a new timing run. A tile
-rebuilt to -20 ps needs about 15 ps less of hold cells at FF, and those
-cells are about 2.2 times slower at SS, so its receive side would take about
-33 ps less of its 233 ps.
+The allowance at SS comes from the westbound wrap (31.6 ps), whose hold its
+buffers meet anyway. The exchange alone needs 39.9 ps there, 29.9 ps from
+tile 4 to tile 3 and 10 ps for a rebuild. In the built levels the flat
+exchange hold at SS is +132.9 ps or more (own-checks-7).
+
+With -30 ps the receiving tile of tile-signoff-6 would hold its exchange
+inputs by 0.9 ps at FF, where it missed by 4.1 ps against -35 ps, and the
+rebuilt tile of tile-budgets-3 by 1.5 ps, where it held by 11.5 ps against
+-20 ps. These figures are the timed paths moved by the change of budget, not
+new timing runs. A tile rebuilt to -30 ps needs about 5 ps less of hold
+cells at FF than against -35 ps, and those cells are about 2.2 times slower
+at SS, so its receive side would take about 11 ps less of its 233 ps.
 
 
 Wrap budget
@@ -1275,9 +1293,7 @@ width adds about 9 ps to the wrap.
 
 The westbound wrap binds. It has the longer wiring, and the allowance
 assumes that a rebuild could turn the groups around and clock tile 7 late
-against tile 0. Beyond the 7 ps, both directions keep the reference
-register's 23 ps. The budget is also conservative against the measured
-path: the flat timing's eastbound path took 844.9 ps, while the pins'
+against tile 0. The budget is conservative against the measured path: the flat timing's eastbound path took 844.9 ps, while the pins'
 31.6 ps, the tile's worst sides (118.7 and 225.5 ps) and the wiring add up
 to 856.8 ps.
 

@@ -35,11 +35,11 @@ reason = "the chains are stitched in layout, and scan_out is tied low in the RTL
 
 # Port budgets, functional mode, derived in Bisque-TF constraints
 # Exchange inputs, 233 ps at SS for the receive side with its hold cells, and changes
-# from 20 ps before the mean, from the tile clock pins measured in the routed top
+# from 30 ps before the mean, from the tile clock pins measured in the routed top
 [[timing.port]]
 name = ["west_tower_in", "west_claim_in", "east_tower_in", "east_claim_in"]
 modes = ["func"]
-input_ns = [-0.020, 0.680]
+input_ns = [-0.030, 0.680]
 
 # Exchange outputs, 127 ps at SS for the send register and its port buffer
 [[timing.port]]
@@ -79,6 +79,12 @@ input_ns = [0.100, 0.700]
 output_ns = [0.0, 0.700]
 
 # Port budgets, shift mode
+# Hold does not depend on the period, so the exchange inputs keep the functional minimum.
+[[timing.port]]
+name = ["west_tower_in", "west_claim_in", "east_tower_in", "east_claim_in"]
+modes = ["shift"]
+input_ns = [-0.030, 2.35]
+
 [[timing.port]]
 name = ["wrap_west_out", "wrap_east_out"]
 modes = ["shift"]

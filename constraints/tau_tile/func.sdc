@@ -34,12 +34,13 @@ set_output_delay {*}$outside -max 460 [get_ports cand_*]
 set_output_delay {*}$outside -min 0 [get_ports cand_*]
 
 # Neighbour exchange
-# A neighbour's pins can change 16 ps before this tile's mean: the 37 ps hold allowance between tile clock pins, less the
-# 8 ps of uncertainty and 13 ps of reference derate that the neighbour's own output check already holds them for. The
-# input minimum adds 4 ps to that. The maximums give the send side 127 ps and the receive side 233 ps, the split of the wrap.
+# A neighbour's pins can change 30 ps before this tile's mean at SS: the 42 ps hold allowance between tile clock pins, less
+# the 8 ps of uncertainty that the neighbour's own output check already holds them for and about 4 ps of channel. The
+# reference register's derate earns no credit, because each tile's check takes that register at one arrival on both sides.
+# The maximums give the send side 127 ps and the receive side 233 ps, the split of the wrap.
 set exchange_inputs [get_ports {west_tower_in west_claim_in east_tower_in east_claim_in}]
 set_input_delay {*}$outside -max 680 $exchange_inputs
-set_input_delay {*}$outside -min -20 $exchange_inputs
+set_input_delay {*}$outside -min -30 $exchange_inputs
 set exchange_outputs [get_ports {west_tower_out west_claim_out east_tower_out east_claim_out}]
 set_output_delay {*}$outside -max 786 $exchange_outputs
 set_output_delay {*}$outside -min 0 $exchange_outputs

@@ -33,7 +33,7 @@ set_output_delay {*}$outside -max 2350 $all_data_outputs
 # Hold as in the functional mode
 set_input_delay {*}$outside -min 0 [get_ports {row_* cfg_* rst_n}]
 set_input_delay {*}$outside -min 100 [get_ports scan_in]
-set_input_delay {*}$outside -min -20 [get_ports {west_*_in east_*_in}]
+set_input_delay {*}$outside -min -30 [get_ports {west_*_in east_*_in}]
 set_input_delay {*}$outside -min -37 [get_ports {wrap_*_in}]
 set_output_delay {*}$outside -min 0 [get_ports {cand_* west_*_out east_*_out scan_out}]
 set_output_delay {*}$outside -min 100 [get_ports {wrap_*_out}]
