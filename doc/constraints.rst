@@ -213,7 +213,7 @@ uncertainty.
      - 150 and -37 ps
      -
    * - ``wrap_west_out``, ``wrap_east_out`` (out)
-     - 703 and 100 ps
+     - 704.5 and 100 ps
      - 2 fF
    * - ``scan_in`` (in)
      - 700 and 100 ps
@@ -406,8 +406,9 @@ budget). The wrap ports only bound the feedthrough inside each tile.
      - The send side's 127 ps and about 17 ps of hook at SS, as the first
        tile in the chain sees them
    * - Wrap output maximum
-     - 703 ps
-     - Leaves the feedthrough 60 ps (913 - 150 - 703)
+     - 704.5 ps
+     - Leaves the feedthrough 58.5 ps (913 - 150 - 704.5), the figure of
+       the tile in the flat timing plus under 1 ps
    * - Wrap input minimum
      - -37 ps
      - A neighbour's feedthrough can change 37 ps before this tile's mean,
@@ -427,9 +428,12 @@ send register at FF.
 The tile's check drives the feedthrough from a ``BUFx4`` into 2 fF, so it
 reads less than the same feedthrough in the row, where each buffer drives
 the wire across the next tile (61.1 to 63.8 ps at SS in own-checks-7). The
-60 ps therefore does not bound the wrap. It keeps a rebuilt tile's
-feedthrough from growing, and the flat timing of the routed levels holds the
-wrap itself.
+bound is therefore set against the tile's own check, as the feedthrough of
+the tile in the flat timing plus a share of the westbound wrap's spare
+(the specification, Wrap budget). It holds the wrap only as far as the
+stage in the row follows the tile's check, and the flat timing of the routed
+levels, which you must run after every rebuild of the tile, holds the wrap
+itself.
 
 
 Scan ports

@@ -308,6 +308,18 @@ no top timing and no tile sign-off has been run with the new budgets.
        (under 1 ps each), and derive the figure in Bisque-TF constraints.
        Until then the flat wrap must be timed after every rebuild of the
        tile.
+
+       Applied. The tile's functional SDC and sign-off configuration bound
+       the feedthrough to 58.5 ps, with the wrap output maximum at
+       704.5 ps. The figure is the 57.7 ps that the tile of own-checks-7
+       read westbound in the final timing report of tile-route-4 (58.0 ps
+       eastbound), plus 0.84 ps of the westbound wrap's 7 ps for each
+       tile. For the rebuilt tile that report and the sign-off parasitics
+       agree within 0.1 ps. The specification derives the figure in Wrap
+       budget and asks for the flat wrap after every rebuild of the tile,
+       because the tile's check follows the stage in the row only while
+       the buffers stay alike. The rebuilt tile would keep 8.8 ps against
+       the bound, a figure moved from tile-budgets-3, not timed.
      - Run tile-budgets-3 and the later sign-off of the rebuilt tile:
        ``wrap_east_in[49]`` to ``wrap_east_out[49]`` +10.3 ps against
        60 ps. Stages of 61.1 to 63.8 ps in the SS flat report of

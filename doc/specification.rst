@@ -1344,15 +1344,39 @@ the allowance (10 ps worse), from the flat timing of own-checks-7.
      - 267.5 ps
      - 226.5 ps
 
-Each tile's feedthrough is bounded in its own check to 60 ps, from
-``wrap_*_in`` at 150 ps to ``wrap_*_out`` at 703 ps (913 - 150 - 60). The
-150 ps is the send side and the hook, the view from the first tile in the
-chain. The tile's check drives the feedthrough from a ``BUFx4`` into 2 fF, so
-it reads less than a stage in the row (61.1 to 63.8 ps), and the 60 ps only
-keeps a rebuilt tile's feedthrough from growing. The wrap itself is held by
-the flat timing of the routed levels, which you must run after every rebuild
-of either level. The port budgets that carry these figures into the tile are
-given in Bisque-TF constraints.
+Each tile's feedthrough is bounded in its own check to 58.5 ps, from
+``wrap_*_in`` at 150 ps to ``wrap_*_out`` at 704.5 ps (913 - 150 - 58.5).
+The 150 ps is the send side and the hook, the view from the first tile in
+the chain. The tile's check drives the feedthrough from a ``BUFx4`` into
+2 fF, so it reads less than a stage in the row (61.1 to 63.8 ps). The bound
+is set against that check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feedthrough in the tile's own check at SS
+     - Delay
+   * - Westbound, tile of own-checks-7 (final timing report of
+       tile-route-4, 2.3 ps of slack against the former 60 ps)
+     - 57.7 ps
+   * - Eastbound, the same report (2.0 ps of slack)
+     - 58.0 ps
+   * - Share of the westbound wrap's 7 ps for each of the eight tiles,
+       under 7 / 8
+     - 0.84 ps
+   * - Bound for both directions, the westbound figure and its share
+     - 58.5 ps
+
+For the rebuilt tile the flow's final report and the sign-off parasitics
+agree on the feedthrough (10.3 ps of slack against 60 ps in both, 49.7 ps),
+so the report of tile-route-4 stands for that tile's own check. Eight tiles
+within the bound add at most about 6.7 ps to the westbound wrap of
+own-checks-7, as long as each stage in the row follows the tile's check. A rebuild that changes the
+feedthrough's buffers or their placement can move the stage in the row
+without moving the check, so the bound does not replace the flat timing.
+You must run the flat timing of the wrap after every rebuild of the tile,
+as after every rebuild of the top. The port budgets that carry these
+figures into the tile are given in Bisque-TF constraints.
 
 
 IR drop and macro power

@@ -47,7 +47,8 @@ name = ["west_tower_out", "west_claim_out", "east_tower_out", "east_claim_out"]
 modes = ["func"]
 output_ns = [0.0, 0.786]
 
-# Wrap feedthrough, 60 ps from wrap_*_in to wrap_*_out with no hold cells
+# Wrap feedthrough, 58.5 ps from wrap_*_in to wrap_*_out with no hold cells, so that
+# eight tiles add under 7 ps to the westbound wrap
 [[timing.port]]
 name = ["wrap_west_in", "wrap_east_in"]
 modes = ["func"]
@@ -56,7 +57,7 @@ input_ns = [-0.037, 0.150]
 [[timing.port]]
 name = ["wrap_west_out", "wrap_east_out"]
 modes = ["func"]
-output_ns = [0.100, 0.703]
+output_ns = [0.100, 0.7045]
 
 # Row bus, isolation coefficients and reset from the top's registers
 [[timing.port]]

@@ -46,13 +46,16 @@ set_output_delay {*}$outside -max 786 $exchange_outputs
 set_output_delay {*}$outside -min 0 $exchange_outputs
 
 # Wrap feedthrough
-# The two maximums leave 60 ps for wrap_*_in to wrap_*_out (913 - 150 - 703). The minimums give the feedthrough's own
-# hold check 63 ps, so no hold cell lands in it. The wrap's hold is checked at the far end's exchange inputs.
+# The two maximums leave 58.5 ps for wrap_*_in to wrap_*_out (913 - 150 - 704.5), which is the 57.7 ps that the tile in
+# the last flat timing read here plus 0.84 ps, so that eight tiles take at most 6.7 ps of the westbound wrap's 7 ps. The
+# bound follows the stage in the row only while the buffers stay alike, so the flat wrap is still timed after a rebuild.
+# The minimums give the feedthrough's own hold check 63 ps, so no hold cell lands in it. The wrap's hold is checked at the
+# far end's exchange inputs.
 set wrap_inputs [get_ports {wrap_west_in wrap_east_in}]
 set_input_delay {*}$outside -max 150 $wrap_inputs
 set_input_delay {*}$outside -min -37 $wrap_inputs
 set wrap_outputs [get_ports {wrap_west_out wrap_east_out}]
-set_output_delay {*}$outside -max 703 $wrap_outputs
+set_output_delay {*}$outside -max 704.5 $wrap_outputs
 set_output_delay {*}$outside -min 100 $wrap_outputs
 
 # Scan chains
