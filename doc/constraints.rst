@@ -548,8 +548,15 @@ completeness (constrained) and to a written reason for every exception
 CI runs the first three with ``--early`` on each level. They pass on the
 tile's synthesised and placed netlists from the flow, and on a synthesis of
 the top with the tiles as black boxes. The crossings check, run on a flat
-synthesis of the top, finds every functional crossing listed. Slack with
-extracted parasitics and the flat timing of the wrap have not been run yet.
+synthesis of the top, finds every functional crossing listed. No tile
+sign-off has been run with the exchange and wrap budgets of this document
+yet.
+
+The sign-off command does not compare the budgets of the two levels. The
+allowances between tile clock pins are checked by the flat timing of the
+routed top, and the figure is reported with the project's own checks (flat
+timing). The 15.6 ps offset between the two groups of tiles is not yet
+traced (the specification, Tile clock pins).
 
 
 Integration

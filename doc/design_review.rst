@@ -338,6 +338,14 @@ no top timing and no tile sign-off has been run with the new budgets.
        and of tiles 0 and 7, with the common-path credit, for setup at SS
        and hold at SS and FF, and fail above the allowances. Trace the
        offset between the groups before the top is rebuilt.
+
+       Applied in the documents. Tile clock pins in the specification and
+       Checks in Bisque-TF constraints say that the allowances are checked
+       by the flat timing of the routed top, with the figure reported with
+       the own checks (flat timing), and that the 15.6 ps offset is not yet
+       traced. The flat timing script itself is not changed here and still
+       reports slack and flop skew only, and the offset has not been
+       traced.
      - Top-pins-1. The sign-off command's help on levels. The flat timing
        script.
    * - 22

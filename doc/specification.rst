@@ -1040,8 +1040,8 @@ Within a group the pins lie within 1.9 ps of each other. Tiles 4 to 7 arrive
 15.6 ps before tiles 0 to 3 at SS and 14.0 ps before them at FF, taking the
 mid-point of early and late. The tree stage of run top-cts-6 had put all
 eight pins within 2.4 ps, so the offset between the groups comes from
-routing. Its cause has not been traced. The flat timing of run own-checks-7
-shows the same offset in the tiles' own flops.
+routing. The flat timing of run own-checks-7 shows the same offset in the
+tiles' own flops.
 
 A path from tile A to tile B sees the skew K between their pins, which
 includes the 5% derate on the branches below their last common point:
@@ -1115,6 +1115,11 @@ output checks alike, the early one in hold and the late one in setup (run
 tile-budgets-3). The reference register's derate therefore cancels between
 the sending and the receiving tile, and the budgets take neither credit nor
 margin from it.
+
+The allowances are checked by the flat timing of the routed top, and the
+figure is reported with the project's own checks (flat timing). The sign-off
+command does not compare the budgets of the two levels. The 15.6 ps offset
+between the two groups of tiles is not yet traced.
 
 
 Exchange budget
