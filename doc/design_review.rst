@@ -172,11 +172,12 @@ fixed plan. The last column names the test or run that covers the case, with
        allow up to 100 ps between neighbouring tiles' registers, so a clock
        tree within its shares can fail hold on the exchange at FF.
      - high
-     - The exchange inputs are hold-fixed at FF for a -35 ps minimum input
-       delay between the tiles' mean clock arrivals, plus the tile's own
-       register offsets, which its clocked timing sees. The 35 ps is 15 ps
-       between neighbouring tile clock pins, which the top's balanced tile
-       tree must hold after routing, and the 20 ps flat share. The tile
+     - The exchange inputs are hold-fixed at SS and FF for a -30 ps minimum
+       input delay between the tiles' mean clock arrivals, plus the tile's
+       own register offsets, which its clocked timing sees. The 30 ps comes
+       from the tile clock pins measured in the routed top, with 10 ps for
+       a rebuild (the specification, Tile clock pins and Exchange budget),
+       and replaces the -35 ps set before the top was routed. The tile
        clocks its receive registers about 20 ps ahead of its mean on clock
        chains of their own. The slow-corner delay of those hold cells is
        counted in the wrap's one-cycle budget, which must be met before the
@@ -191,7 +192,9 @@ fixed plan. The last column names the test or run that covers the case, with
        the 15 ps between neighbouring tile pins is not yet shown on the
        routed top, and flat timing has not been run with this tile. The
        case is open (runs, Exchange hold of the routed tile). Skew script
-       and hold-buffer area check as in row 11 and 12.
+       and hold-buffer area check as in row 11 and 12. Against -30 ps the
+       inputs of tile-signoff-5 would hold by 0.9 ps, which has not been
+       timed (rows 17 and 23).
 
 
 Budgets between tiles
@@ -359,6 +362,10 @@ no top timing and no tile sign-off has been run with the new budgets.
      - Take the views with the earliest arc (main, commit 06a32b0) into this
        branch before the next top sign-off. Until then only flat figures
        count for the exchange hold.
+
+       Applied by the merge of main, which contains 06a32b0. No top
+       sign-off has been run since, so the exchange hold still rests on
+       flat figures.
      - Own-checks-7, hold -42.0 ps at FF into
        ``u_collect_7.east_pair[52]``, which top-signoff-3 passes.
    * - 23
@@ -368,6 +375,14 @@ no top timing and no tile sign-off has been run with the new budgets.
        setup covers nothing and must be removed.
      - low
      - Update them with the next tile sign-off on the new budgets.
+
+       Applied in part. Row 16 now gives the -30 ps minimum. The tile's
+       pending rows for hold and output setup name the -30 ps minimum and
+       the 786 ps budget beside the figures of tile-signoff-6, with the
+       margins those paths would have (0.9 and 8.3 ps, not timed). Both
+       rows stay until a tile sign-off on the new budgets, and the output
+       setup row is then removed if nothing fails under it. The README's
+       status and results are left as they are until that sign-off.
      - README, Status. Pending rows of ``tau_tile``.
    * - 24
      - The measured figures of the derivation hold. Every K in the pin table
