@@ -406,3 +406,9 @@ on a credit that the checks do not give. The wrap minimums of -37 and 100 ps
 stand. The feedthrough meets hold at any delay, and the wrap's hold falls at
 the receive registers, which the data reaches through 166.8 ps of buffers at
 FF.
+
+The fixes of rows 17 to 23 are applied as each row records, row 21 in the
+documents only and row 23 in part. In run tile-budgets-4 both tile SDCs load
+with the new budgets, and the sign-off command reads the exchange inputs at
+-30 and 680 ps and the wrap outputs at 100 and 704.5 ps. No slack has been
+judged with them.

@@ -1111,6 +1111,17 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - tile-budgets-4
+     - 1dfde27 (branch budgets), placed database of the tile's build folder after global placement
+     - tau_tile
+     - ``signoff run --early`` with the exchange input minimum at -30 ps and the feedthrough at 58.5 ps: PARTIAL, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3 and placement 2 of 2 items in both modes, with ideal clocks and no parasitics; slack not judged. A scratch configuration 10 ps tighter on both figures fails sdc on the SDC's values as read, [-0.03, 0.68] ns at the exchange inputs and [0.1, 0.7045] ns at the wrap outputs; 1 ps and 0.1 ps tighter still pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
