@@ -420,10 +420,9 @@ budget). The wrap ports only bound the feedthrough inside each tile.
 The feedthrough's own hold check takes the reference register at one arrival
 at both ends, so it asks only for the 8 ps of hold uncertainty. The two
 minimums give it 100 - 37 = 63 ps, so it meets hold at any feedthrough
-delay. The only
-hold check of the wrap that matters is at the receive registers of the end
-tile, which the wrap's eight buffer stages reach at least 166.8 ps after the
-send register at FF.
+delay. The only hold check of the wrap that matters is at the receive
+registers of the end tile, which the wrap's eight buffer stages reach at
+least 166.8 ps after the send register at FF.
 
 The tile's check drives the feedthrough from a ``BUFx4`` into 2 fF, so it
 reads less than the same feedthrough in the row, where each buffer drives

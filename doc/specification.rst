@@ -1298,9 +1298,9 @@ width adds about 9 ps to the wrap.
 
 The westbound wrap binds. It has the longer wiring, and the allowance
 assumes that a rebuild could turn the groups around and clock tile 7 late
-against tile 0. The budget is conservative against the measured path: the flat timing's eastbound path took 844.9 ps, while the pins'
-31.6 ps, the tile's worst sides (118.7 and 225.5 ps) and the wiring add up
-to 856.8 ps.
+against tile 0. The budget is conservative against the measured path: the
+flat timing's eastbound path took 844.9 ps, while the pins' 31.6 ps, the
+tile's worst sides (118.7 and 225.5 ps) and the wiring add up to 856.8 ps.
 
 The wrap's hold check is at the same receive registers. Its data passes
 eight stages after the send register, 166.8 ps at FF on the fastest bits, so
@@ -1376,12 +1376,12 @@ For the rebuilt tile the flow's final report and the sign-off parasitics
 agree on the feedthrough (10.3 ps of slack against 60 ps in both, 49.7 ps),
 so the report of tile-route-4 stands for that tile's own check. Eight tiles
 within the bound add at most about 6.7 ps to the westbound wrap of
-own-checks-7, as long as each stage in the row follows the tile's check. A rebuild that changes the
-feedthrough's buffers or their placement can move the stage in the row
-without moving the check, so the bound does not replace the flat timing.
-You must run the flat timing of the wrap after every rebuild of the tile,
-as after every rebuild of the top. The port budgets that carry these
-figures into the tile are given in Bisque-TF constraints.
+own-checks-7, as long as each stage in the row follows the tile's check. A
+rebuild that changes the feedthrough's buffers or their placement can move
+the stage in the row without moving the check, so the bound does not replace
+the flat timing. You must run the flat timing of the wrap after every
+rebuild of the tile, as after every rebuild of the top. The port budgets
+that carry these figures into the tile are given in Bisque-TF constraints.
 
 
 IR drop and macro power
