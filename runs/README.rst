@@ -1097,6 +1097,58 @@ follows the table for each run that decided something, failed ones too.
      -
      - -7.9 (in repair)
      - 0
+   * - top-pins-1
+     - 3ecdd6a, data of top-route-6, scratch OpenSTA session (branch budgets)
+     - bisque_tf
+     - clock arrival at the eight tile clock pins at SS and FF with the 5% derate, with the tile views then in the build folder: at SS tiles 0 to 3 at 218.4 to 220.3 ps and tiles 4 to 7 at 203.0 to 204.6 ps (mid-points), 15.6 ps apart between the groups; at FF 14.0 ps apart; the early arrivals of tiles 5 to 7 agree with top-signoff-3's reports within 0.1 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile-budgets-1
+     - 2b1435a (branch budgets)
+     - tau_tile
+     - ``signoff run --only lock,design``: PARTIAL, design 14 of 14 items; lock not applicable; the SDCs are not read by these checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile-budgets-2
+     - 2b1435a (branch budgets), placed database of the tile's build folder after global placement
+     - tau_tile
+     - ``signoff run --early``: PARTIAL, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3 and placement 2 of 2 items in both modes, with ideal clocks and no parasitics; slack not judged
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile-budgets-3
+     - 0fa057b (branch budgets), the rebuilt tile's database and SS and FF parasitics from its later sign-off in the build folder, scratch OpenSTA session with this branch's func.sdc
+     - tau_tile
+     - exchange and wrap ports only: at SS output setup +16.6 ps (west_tower_out[3]), exchange input setup +15.5 ps, feedthrough +10.3 ps (49.7 of 60 ps), exchange hold +45.8 ps; at FF exchange hold +11.5 ps (east_claim_in[16]) and output hold +31.4 ps; the reference register takes one arrival in the input and the output checks alike, early in hold (141.8 ps at FF, 217.1 ps at SS) and late in setup (164.8 ps at FF, 255.2 ps at SS)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile-budgets-4
+     - 1dfde27 (branch budgets), placed database of the tile's build folder after global placement
+     - tau_tile
+     - ``signoff run --early`` with the exchange input minimum at -30 ps and the feedthrough at 58.5 ps: PARTIAL, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3 and placement 2 of 2 items in both modes, with ideal clocks and no parasitics; slack not judged. A scratch configuration 10 ps tighter on both figures fails sdc on the SDC's values as read, [-0.03, 0.68] ns at the exchange inputs and [0.1, 0.7045] ns at the wrap outputs; 1 ps and 0.1 ps tighter still pass
+     -
+     -
+     -
+     -
      -
      -
      -
