@@ -1152,6 +1152,28 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - views-1
+     - 94ec469 with scratch views of tile-route-4 (slow without earliest arcs, fast with the bus fault)
+     - bisque_tf with tau_tile
+     - check-views on top-route-6: FAIL, 52 port groups beyond 10 ps at SS and 36 at FF; cand_data's earliest arrival 114 ps late in the view at SS, cand_valid's 53 ps early at FF, the inputs' checks about 10 ps optimistic
+     -
+     -
+     -
+     -
+     -
+     -
+     - tile_views.rst
+   * - views-2
+     - 2dc1b4c views.tcl with scratch views of tile-route-4
+     - bisque_tf with tau_tile
+     - check-views on top-route-6: FAIL, 38 groups at SS and 31 at FF; outputs within 8 ps, the inputs' medians within 10 ps; slow-driven inputs (cfg_iso, row_first, row_valid, rst_n, scan_in) and the wrap feedthrough beyond
+     -
+     -
+     -
+     -
+     -
+     -
+     - tile_views.rst
 
 Records
 -------
