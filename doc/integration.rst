@@ -100,8 +100,9 @@ positions below are those of the routed top of top-route-6.
 Slices on the chip
 ------------------
 
-You place one instance of ``bisque_tf`` for each eta slice. All instances are
-the same block with the same GDS, and they have no ports toward each other.
+The chip carries six instances of ``bisque_tf``, one for each eta slice. All
+instances are the same block with the same GDS, and they have no ports toward
+each other.
 Each instance takes the sixteen tower streams of its slice from the link
 gearboxes and sends one frame a crossing on its east edge to the merger.
 
@@ -122,8 +123,8 @@ Note the following when you connect the slices:
 - Each instance has an APB3 slave with a 12-bit byte address space and
   84 scan chains.
 
-The number of eta slices on the chip and the floorplan of the merger are the
-chip's, and they are not given in this repository.
+The floorplan of the merger is the chip's, and it is not given in this
+repository.
 
 
 Supply and bumps
