@@ -82,7 +82,9 @@ close $input
 # the inputs' checks read about 10 ps better than flat timing. Each input is timed from the
 # clock port, with and without the derates, and its constraints grow by the slack lost.
 unset_input_delay [all_inputs -no_clocks]
-set_input_delay 0 -clock clk [all_inputs -no_clocks]
+foreach clock [all_clocks] {
+  set_input_delay 0 -clock $clock -add_delay [all_inputs -no_clocks]
+}
 proc input_slacks {} {
   set slacks {}
   foreach port [all_inputs -no_clocks] {
