@@ -1174,6 +1174,17 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - tile_views.rst
+   * - tile-signoff-8
+     - de4aa66, data of tile-route-5 (built under the former budgets), judged against the new budgets
+     - tau_tile
+     - full sign-off, 3 jobs beside the top's tree and global route: SIGNOFF FAIL, 26 checks pass; slack fails only on its two pending rows, under which nothing fails any more (exchange inputs hold by +1.5 ps at FF against -30 ps, outputs +8.8 ps at SS against 786 ps); the rows are removed
+     - +8.8
+     - 0.0
+     - +0.3
+     -
+     -
+     - 3,686
+     -
 
 Records
 -------

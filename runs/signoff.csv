@@ -23,10 +23,10 @@ tau_tile,core_area_um2,5252.3
 tau_tile,die_area_um2,5419.56
 tau_tile,excepted_endpoints,0
 tau_tile,exceptions,4
-tau_tile,hold_slack_ns,-0.003522
+tau_tile,hold_slack_ns,0.00027
 tau_tile,period_ns,0.941
 tau_tile,power_mw,2.93691
-tau_tile,setup_slack_ns,-0.000428
+tau_tile,setup_slack_ns,0.008762
 tau_tile,synth_cells,19374
 tau_tile,timed_endpoints,18244
 tau_tile,wire_length_um,112064
