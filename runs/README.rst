@@ -1185,6 +1185,39 @@ follows the table for each run that decided something, failed ones too.
      -
      - 3,686
      -
+   * - top-cts-8
+     - 2dc1b4c, tile views of tile-route-5 with the earliest arcs and derated checks
+     - bisque_tf
+     - clock tree again on the corrected views: the same 1,209 hold cells and slacks as top-cts-7; the tile's scan inputs 7 and 6 keep 13.9 and 18.6 ps of setup (24.9 and 29.4 ps with the former views)
+     - +3.0
+     - 0.0
+     - +2.4
+     -
+     -
+     - 10,525
+     -
+   * - top-route-8
+     - 2dc1b4c
+     - bisque_tf
+     - global route, stopped in hold repair: -max_iterations 500 did not end the repair, whose TNS stayed at -8.7 ps (one scan input of feeder 2) from about 540 buffers on; 1,239 buffers by iteration 1,070
+     -
+     -
+     - -8.7 (in repair)
+     - 0
+     -
+     -
+     -
+   * - own-checks-9
+     - 4df20de, metrics on the tile of tile-route-5
+     - tau_tile
+     - checks/metrics.sh tau_tile: PASS; hold cells 5.87% of cell area, SLVT 19.39% of cells, utilization 61.89% on the floorplan (70.81% routed, not judged)
+     -
+     -
+     -
+     -
+     -
+     - 3,686
+     -
 
 Records
 -------
