@@ -11,6 +11,13 @@ CLOCKS=${CLOCKS:-propagated}
 CORNERS=${CORNERS:-slow fast}
 SLACK_MARGIN_PS=${SLACK_MARGIN_PS:-0}
 SKEW_LIMIT_PS=${SKEW_LIMIT_PS:-100}
+SKEW_TOP_PS=${SKEW_TOP_PS:-80}
+SKEW_TILE_PS=${SKEW_TILE_PS:-60}
+SKEW_TILES_PS=${SKEW_TILES_PS:-80}
+SKEW_MEMORIES_PS=${SKEW_MEMORIES_PS:-20}
+SKEW_TILE_PINS_PS=${SKEW_TILE_PINS_PS:-20}
+PIN_ALLOWANCE_SLOW_PS=${PIN_ALLOWANCE_SLOW_PS:-42}
+PIN_ALLOWANCE_FAST_PS=${PIN_ALLOWANCE_FAST_PS:-37}
 TILE_VIEWS=${TILE_VIEWS:-build/tau_tile/views}
 case $task in
   timing) MODES=${MODES:-func shift} ;;
@@ -74,9 +81,42 @@ for corner in $CORNERS; do
         done < <(grep '^SLACK ' "$log")
         [[ $groups -eq 36 ]] || fail "$mode at $corner: found $groups of 36 slack figures"
       else
-        read -r _ _ pins _ skew _ < <(grep '^SKEW all ' "$log") || fail "no skew figure in $log"
-        [[ $pins -gt 0 && $skew =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "unparsed skew line in $log"
-        awk -v a="$skew" -v b="$SKEW_LIMIT_PS" 'BEGIN { exit !(a <= b) }' || failures+=("$corner skew $skew ps")
+        # Spread of each group against its budget
+        declare -A budget=([all]=$SKEW_LIMIT_PS [top]=$SKEW_TOP_PS [tiles]=$SKEW_TILES_PS
+          [memories]=$SKEW_MEMORIES_PS [tile_pins]=$SKEW_TILE_PINS_PS)
+        declare -A label=([all]="skew over all core flops" [top]="top flops" [tiles]="flops of all tiles"
+          [memories]="memory clock pins" [tile_pins]="tile clock pins")
+        for t in 0 1 2 3 4 5 6 7; do
+          budget[u_tile_$t]=$SKEW_TILE_PS
+          label[u_tile_$t]="flops of u_tile_$t"
+        done
+        declare -A found=()
+        while read -r _ name count _ spread _; do
+          [[ -n ${budget[$name]:-} && $count =~ ^[0-9]+$ && $spread =~ ^[0-9]+(\.[0-9]+)?$ ]] ||
+            fail "$corner: unparsed skew line for $name in $log"
+          found[$name]=$count
+          awk -v a="$spread" -v b="${budget[$name]}" 'BEGIN { exit !(a <= b) }' ||
+            failures+=("$corner ${label[$name]} $spread ps over ${budget[$name]} ps")
+        done < <(grep '^SKEW ' "$log")
+        for name in "${!budget[@]}"; do
+          [[ ${found[$name]:-0} -gt 0 ]] || fail "$corner: no skew figure for ${label[$name]} in $log"
+        done
+        [[ ${found[memories]} -eq 12 && ${found[tile_pins]} -eq 8 ]] ||
+          fail "$corner: ${found[memories]} memory and ${found[tile_pins]} tile clock pins, not 12 and 8"
+
+        # Tile clock pins of every pair that exchanges or wraps data against the allowance of the corner
+        allowance=$([[ $corner == slow ]] && echo "$PIN_ALLOWANCE_SLOW_PS" || echo "$PIN_ALLOWANCE_FAST_PS")
+        pairs=0
+        while read -r _ from to _ credit _ forward _ back _; do
+          [[ $credit =~ ^-?[0-9.]+$ && $forward =~ ^-?[0-9.]+$ && $back =~ ^-?[0-9.]+$ ]] ||
+            fail "$corner: unparsed pair line for tiles $from and $to in $log"
+          pairs=$((pairs + 1))
+          for skew in "$from to $to $forward" "$to to $from $back"; do
+            awk -v a="${skew##* }" -v b="$allowance" 'BEGIN { exit !(a <= b) }' ||
+              failures+=("$corner tile pins ${skew% *} ${skew##* } ps beyond the $allowance ps allowance")
+          done
+        done < <(grep '^PAIR ' "$log")
+        [[ $pairs -eq 8 ]] || fail "$corner: found $pairs of 8 tile pin pairs in $log"
       fi
     done
   done
@@ -92,4 +132,4 @@ fi
 if [[ $task == pins ]]; then
   pass "every tile pin's view timing within the tolerance of flat timing ($CORNERS)"
 fi
-pass "clock skew over every flop of clk at most $SKEW_LIMIT_PS ps ($CORNERS)"
+pass "clock skew over every flop of clk at most $SKEW_LIMIT_PS ps, every group within its budget and every pair of exchanging tile clock pins within its allowance ($CORNERS)"

@@ -124,29 +124,24 @@ if {$task eq "timing"} {
 }
 
 if {$task eq "skew"} {
-  # Take the arrival of the rising edge at each flop's clock pin midway between early and late,
-  # once a full search has found every arrival
+  # Take the arrival of the rising edge at a pin midway between early and late, once a full
+  # search has found every arrival
   worst_slack -max
   worst_slack -min
-  set count 0
-  set missing 0
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set cell [[$pin instance] cell]
-    if {![regexp {^(SDF|DFF)} [$cell name]]} {
-      continue
-    }
+  proc arrivals {pin} {
     set vertex [lindex [$pin vertices] 0]
-    set name [get_full_name $pin]
     set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
     set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
     if {$early eq "NULL" || $late eq "NULL"} {
-      incr missing
-      puts "No clock arrival at $name"
-      continue
+      return {}
     }
-    set arrival [expr {([$early arrival] + [$late arrival]) / 2e-12}]
-    set group [expr {[regexp {^(u_tile_[0-7])/} $name -> tile] ? $tile : "top"}]
-    foreach key [list all $group] {
+    return [list [expr {[$early arrival] / 1e-12}] [expr {[$late arrival] / 1e-12}]]
+  }
+
+  # Widen the spread of each group by one arrival
+  proc record {groups name arrival} {
+    global low high low_pin high_pin pins sum
+    foreach key $groups {
       if {![info exists low($key)] || $arrival < $low($key)} {
         set low($key) $arrival
         set low_pin($key) $name
@@ -156,17 +151,127 @@ if {$task eq "skew"} {
         set high_pin($key) $name
       }
       incr pins($key)
+      set sum($key) [expr {([info exists sum($key)] ? $sum($key) : 0.0) + $arrival}]
     }
+  }
+
+  # Core flops, by level and tile
+  set count 0
+  set missing 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [[$pin instance] cell]
+    if {![regexp {^(SDF|DFF)} [$cell name]]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set times [arrivals $pin]
+    if {$times eq ""} {
+      incr missing
+      puts "No clock arrival at $name"
+      continue
+    }
+    set groups [expr {[regexp {^(u_tile_[0-7])/} $name -> tile] ? [list all tiles $tile] : {all top}}]
+    record $groups $name [expr {[::tcl::mathop::+ {*}$times] / 2}]
     incr count
   }
   if {$count == 0 || $missing > 0} {
     fail "$missing of [expr {$count + $missing}] flop clock pins on clk without an arrival"
   }
-  foreach key [lsort [array names pins]] {
-    puts [format "SKEW %s %d pins %.1f ps, arrival %.1f to %.1f ps" $key $pins($key) \
-      [expr {$high($key) - $low($key)}] $low($key) $high($key)]
+
+  # Memory clock pins
+  set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+  if {[llength $memories] != 12} {
+    fail "found [llength $memories] of 12 memories"
   }
-  puts "Earliest $low_pin(all), latest $high_pin(all)"
+  foreach memory $memories {
+    set pin ""
+    foreach leaf [get_pins -of_objects $memory] {
+      if {[get_property $leaf lib_pin_name] eq "clk"} {
+        set pin $leaf
+      }
+    }
+    if {$pin eq ""} {
+      fail "no clock pin on [get_full_name $memory]"
+    }
+    set times [arrivals $pin]
+    if {$times eq ""} {
+      fail "no clock arrival at [get_full_name $pin]"
+    }
+    record memories [get_full_name $pin] [expr {[::tcl::mathop::+ {*}$times] / 2}]
+  }
+
+  # Tile clock pins, each read at the tile's own loads of the pin's net. The drivers back to the
+  # port give the last point that two tiles share, whose late less early arrival is the
+  # common-path credit between them.
+  foreach t {0 1 2 3 4 5 6 7} {
+    set pin [get_pins u_tile_$t/clk]
+    set loads [get_pins -of_objects [[$pin term] net] -filter "direction == input"]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $loads] == 0 || [llength $driver] != 1} {
+      fail "no driver or no load on the clock pin of u_tile_$t"
+    }
+    set early ""
+    set late ""
+    foreach leaf $loads {
+      set times [arrivals $leaf]
+      if {$times eq ""} {
+        fail "no clock arrival at [get_full_name $leaf]"
+      }
+      lassign $times leaf_early leaf_late
+      set early [expr {$early eq "" ? $leaf_early : min($early, $leaf_early)}]
+      set late [expr {$late eq "" ? $leaf_late : max($late, $leaf_late)}]
+    }
+    set pin_early($t) $early
+    set pin_late($t) $late
+    record tile_pins u_tile_$t/clk [expr {($early + $late) / 2}]
+
+    # Walk the drivers back to the clock port
+    set chain($t) {}
+    while {$driver ne ""} {
+      lappend chain($t) [get_full_name $driver]
+      set times [arrivals $driver]
+      if {$times eq ""} {
+        fail "no clock arrival at [get_full_name $driver]"
+      }
+      set common_early([get_full_name $driver]) [lindex $times 0]
+      set common_late([get_full_name $driver]) [lindex $times 1]
+      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      if {[llength $input] != 1} {
+        fail "clock driver [get_full_name $driver] of u_tile_$t has [llength $input] inputs"
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    }
+    puts [format "CLOCKPIN %d early %.1f late %.1f ps, %d drivers to the port" $t $early $late \
+      [llength $chain($t)]]
+  }
+
+  # Skew between the clock pins of tiles that exchange or wrap data, both ways, less the credit
+  foreach {from to} {0 1 1 2 2 3 3 4 4 5 5 6 6 7 7 0} {
+    set common ""
+    foreach point $chain($from) {
+      if {$point in $chain($to)} {
+        set common $point
+        break
+      }
+    }
+    if {$common eq ""} {
+      fail "tiles $from and $to share no clock driver"
+    }
+    set credit [expr {$common_late($common) - $common_early($common)}]
+    puts [format "PAIR %d %d credit %.1f forward %.1f back %.1f ps, common point %s" $from $to $credit \
+      [expr {$pin_late($from) - $pin_early($to) - $credit}] [expr {$pin_late($to) - $pin_early($from) - $credit}] $common]
+  }
+
+  # Spread of every group
+  foreach key [lsort [array names pins]] {
+    puts [format "SKEW %s %d pins %.1f ps, arrival %.1f to %.1f ps, mean %.1f ps" $key $pins($key) \
+      [expr {$high($key) - $low($key)}] $low($key) $high($key) [expr {$sum($key) / $pins($key)}]]
+  }
+  foreach key {all top tiles memories} {
+    puts "Earliest of $key $low_pin($key), latest $high_pin($key)"
+  }
+  puts [format "Memory clock pins lead the top flops' mean by %.1f to %.1f ps" \
+    [expr {$sum(top) / $pins(top) - $high(memories)}] [expr {$sum(top) / $pins(top) - $low(memories)}]]
 }
 
 if {$task eq "pins"} {

@@ -3,7 +3,7 @@
 check_name=selftest
 source "$(dirname "$0")/common.sh"
 cases=("$@")
-[[ ${#cases[@]} -gt 0 ]] || cases=(reset-missing reset-unreset reset-unreset-top scan-cut scan-report timing-margin skew-limit views-tolerance metrics-limits metrics-utilization metrics-latency)
+[[ ${#cases[@]} -gt 0 ]] || cases=(reset-missing reset-unreset reset-unreset-top scan-cut scan-report timing-margin skew-limit skew-budget skew-allowance views-tolerance metrics-limits metrics-utilization metrics-latency)
 TILE_SYNTH=${TILE_SYNTH:-build/tau_tile/synth.v}
 TOP_SYNTH=${TOP_SYNTH:-build/bisque_tf/synth.v}
 TILE_PLACED=${TILE_PLACED:-build/tau_tile/place.v}
@@ -73,6 +73,13 @@ for name in "${cases[@]}"; do
 
     skew-limit)
       expect_fail "$name" "skew" env SKEW_LIMIT_PS=0 CORNERS=fast checks/flat_sta.sh skew ;;
+
+    # Give the tile clock pins a spread of 1 ps, then a pair allowance of 1 ps
+    skew-budget)
+      expect_fail "$name" "over 1 ps" env SKEW_TILE_PINS_PS=1 CORNERS=fast checks/flat_sta.sh skew ;;
+
+    skew-allowance)
+      expect_fail "$name" "beyond the 1 ps allowance" env PIN_ALLOWANCE_FAST_PS=1 CORNERS=fast checks/flat_sta.sh skew ;;
 
     metrics-limits)
       expect_fail "$name" "SLVT" env SLVT_LIMIT=1 checks/metrics.sh tau_tile ;;
