@@ -178,8 +178,8 @@ offset of a tile register from its own tile's mean is seen at its real value
 by the tile's own analysis and is not counted again.
 
 The budgets toward the top's registers carry 70 ps between the tile's mean and
-a top register, the 50 ps and 20 ps shares of the skew over all core flops
-(the specification, Clock skew between the levels). The exchange and wrap
+a top register, which the top's clock arrival budget must keep (the
+specification, Clock skew between the levels). The exchange and wrap
 ports face other tiles, whose clock pins the top's balanced tile tree holds
 close together. They carry the skew measured between the tile clock pins of
 the routed top with an allowance for a rebuild: 42 ps for setup at SS, and
@@ -526,7 +526,8 @@ Limits and choices
      - The specification's limits (locked)
    * - 5% derate, and 10% on the typical-only fakeram views
      - The sign-off rules
-   * - Skew shares of 30, 50 and 20 ps
+   * - Clock arrival budget of each group, and 70 ps between a tile's mean
+       and a top register
      - The specification, Clock skew between the levels
    * - Allowances of 42 ps (setup at SS), 37 ps (hold at FF) and 42 ps
        (hold at SS) between tile clock pins, and the exchange and wrap
@@ -552,9 +553,9 @@ sign-off has been run with the exchange and wrap budgets of this document
 yet.
 
 The sign-off command does not compare the budgets of the two levels. The
-allowances between tile clock pins are checked by the flat timing of the
-routed top, and the figure is reported with the project's own checks (flat
-timing). The 15.6 ps offset between the two groups of tiles is not yet
+allowances between tile clock pins are checked by the own skew check, on the
+flat timing of the routed levels, for every neighbour pair and for tiles 0
+and 7. The 15.6 ps offset between the two groups of tiles is not yet
 traced (the specification, Tile clock pins).
 
 

@@ -955,28 +955,79 @@ takes the eight row buses, the collector chain and the wrap hooks.
 Clock skew between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 100 ps of skew allowed over all core flops is shared between the levels.
+The skew over all core flops, every flop on ``clk`` in the top and in the
+eight tiles, must not exceed 100 ps at SS or at FF (the requirements). Each
+flop's arrival is taken midway between its early and its late arrival with
+the 5% derate. The memories' clock pins are not core flops and take no part
+of the 100 ps.
+
+The flops fall into two windows of arrival. The tiles' window is a tile's own
+spread widened by the spread of the eight tile clock pins, and the top's
+window holds its own flops. Where neither window contains the other, the skew
+over all core flops is the offset between the two windows' centres plus half
+the sum of their spreads. In run own-checks-7 at SS the top's flops arrived
+at 428.5 to 522.2 ps and the tiles' at 401.3 to 463.8 ps, with tiles 4 to 7
+about 16 ps before tiles 0 to 3. That is 42.8 + (93.7 + 62.5) / 2 = 120.9 ps.
+
+Each group below has a budget for its spread, from its earliest to its latest
+arrival, at SS and at FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Share
-     - Skew
-   * - Inside a tile
-     - 30 ps
-   * - Across the tile clock pins and the top's flops
-     - 50 ps
-   * - Flat analysis of both levels together
+   * - Group
+     - Budget
+     - How it follows
+   * - Flops inside one tile
+     - 60 ps
+     - The hardened tile keeps its tree, whose link register chains close the
+       exchange hold. Its flops spread over 45.4 ps at SS (own-checks-7) and
+       59.0 ps at FF (skew-groups-1, the first run that kept the groups at
+       FF).
+   * - Tile clock pins
      - 20 ps
-   * - Total over all core flops
+     - The tile tree put the eight pins within 2.4 ps before routing and
+       17.3 ps apart after it (top-pins-1, mid-points at SS). The budget
+       keeps that offset between the two groups with 2.7 ps to spare, and
+       the pair allowances of Tile clock pins still apply to every
+       neighbour pair and the wrap.
+   * - Flops of all eight tiles
+     - 80 ps
+     - The two budgets above added.
+   * - Top's own flops
+     - 80 ps
+     - With the tiles' 80 ps it leaves 20 ps for the offset between the two
+       windows' centres, because 20 + (80 + 80) / 2 = 100 ps. The top of
+       own-checks-7 takes 93.7 ps, and its window's centre lies 42.8 ps
+       after the tiles', so both its spread and its offset must come down.
+   * - Memory clock pins
+     - 20 ps
+     - Each memory is fed for an arrival 60 ps ahead of the top flops' mean
+       (see Clocks and modes), and the tree stage accepts a feed within 8 ps
+       of it. With 2 ps for routing, every pin lies within 10 ps either side
+       of the arrival wanted.
+   * - All core flops
      - 100 ps
+     - The requirements' limit.
+
+The own skew check (``make check-skew``) reports every group at SS and FF,
+with the arrival at each tile clock pin and each group's mean, and fails when
+a group exceeds its budget. It also fails when two tiles that exchange or
+wrap data are further apart than the allowances of Tile clock pins. It
+reports the memories' lead on the top flops' mean, but judges only their
+spread.
 
 The tile's budgets toward the top's registers (row bus, coefficients,
-candidates and scan) carry 50 + 20 = 70 ps between the tile's mean clock and a
-top register. Between two tiles the shares are not used. The top clocks all
-eight tile clock pins from one balanced tree, so the skew between tiles is
-measured in the routed top, and the exchange and wrap budgets carry that
-figure with an allowance for a rebuild.
+candidates and scan) carry 70 ps between the tile's mean clock and a top
+register. The group budgets do not bound that figure on their own. With the
+top's flops within 80 ps, it also needs the centre of the top's window
+within 30 ps of every tile's mean. The skew check reports the means, and the
+flat timing of the routed levels times these paths.
+
+The top clocks all eight tile clock pins from one balanced tree, so the skew
+between two tiles is measured in the routed top. The exchange and wrap
+budgets carry that figure with an allowance for a rebuild, not a share of
+the group budgets.
 
 
 Tile clock pins
@@ -1116,10 +1167,13 @@ tile-budgets-3). The reference register's derate therefore cancels between
 the sending and the receiving tile, and the budgets take neither credit nor
 margin from it.
 
-The allowances are checked by the flat timing of the routed top, and the
-figure is reported with the project's own checks (flat timing). The sign-off
-command does not compare the budgets of the two levels. The 15.6 ps offset
-between the two groups of tiles is not yet traced.
+The own skew check holds every neighbour pair and tiles 0 and 7 to these
+allowances in the flat timing of the routed levels, both ways: 42 ps at SS,
+which covers setup and hold there, and 37 ps at FF. It reads each pin at the
+tile's own loads of its clock net and takes the common-path credit at the
+last clock buffer that the two pins share. The sign-off command does not
+compare the budgets of the two levels. The 15.6 ps offset between the two
+groups of tiles is not yet traced.
 
 
 Exchange budget
