@@ -342,15 +342,17 @@ no top timing and no tile sign-off has been run with the new budgets.
        and hold at SS and FF, and fail above the allowances. Trace the
        offset between the groups before the top is rebuilt.
 
-       Applied in the documents. Tile clock pins in the specification and
-       Checks in Bisque-TF constraints say that the allowances are checked
-       by the flat timing of the routed top, with the figure reported with
-       the own checks (flat timing), and that the 15.6 ps offset is not yet
-       traced. The flat timing script itself is not changed here and still
-       reports slack and flop skew only, and the offset has not been
-       traced.
-     - Top-pins-1. The sign-off command's help on levels. The flat timing
-       script.
+       Applied. The own skew check reports the arrival at each tile clock
+       pin and the skew of every neighbour pair and of tiles 0 and 7 in
+       both directions, less the common-path credit at the last clock
+       buffer that the two pins share. It fails above 42 ps at SS and
+       37 ps at FF. Tile clock pins in the specification and Checks in
+       Bisque-TF constraints name that check. The 15.6 ps offset between the
+       groups has not been traced.
+     - Top-pins-1. The sign-off command's help on levels. The own skew
+       check in run skew-groups-1 (largest pair 35.6 ps at SS and 31.0 ps
+       at FF, between tiles 7 and 0) and its selftest case with a 1 ps
+       allowance.
    * - 22
      - The top's sign-off times the paths between tiles through the tiles'
        Liberty views, which on this branch carry one clock-to-output arc per
@@ -407,8 +409,7 @@ stand. The feedthrough meets hold at any delay, and the wrap's hold falls at
 the receive registers, which the data reaches through 166.8 ps of buffers at
 FF.
 
-The fixes of rows 17 to 23 are applied as each row records, row 21 in the
-documents only and row 23 in part. In run tile-budgets-4 both tile SDCs load
-with the new budgets, and the sign-off command reads the exchange inputs at
--30 and 680 ps and the wrap outputs at 100 and 704.5 ps. No slack has been
-judged with them.
+The fixes of rows 17 to 23 are applied as each row records, row 23 in part.
+In run tile-budgets-4 both tile SDCs load with the new budgets, and the
+sign-off command reads the exchange inputs at -30 and 680 ps and the wrap
+outputs at 100 and 704.5 ps. No slack has been judged with them.

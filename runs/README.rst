@@ -1174,6 +1174,17 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - tile_views.rst
+   * - skew-groups-1
+     - 10d51f3, copies of the final netlists and SPEFs of tile-route-4 and top-route-6, one corner at a time at 2 threads
+     - both
+     - own skew check by clock group: FAIL at SS and FF; top flops 93.7 and 87.4 ps (80), memory clock pins 47.5 and 31.8 ps (20), all core flops 120.9 and 109.6 ps (100); each tile 45.4 and 59.0 ps (60), all tiles 62.5 and 74.3 ps (80), tile clock pins 17.2 and 15.2 ps (20) pass; tile pin pairs within the allowances, worst 35.6 ps at SS and 31.0 ps at FF between tiles 7 and 0; selftest cases skew-budget and skew-allowance fail as expected
+     -
+     -
+     -
+     -
+     -
+     -
+     - own_checks.rst
 
 Records
 -------

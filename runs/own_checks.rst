@@ -242,3 +242,103 @@ of the floorplan 20 rows lower and fails at 65.33%. The cases that need the
 top's netlists or the top's bench log (reset-unreset-top, timing-margin,
 skew-limit and metrics-latency) were not run, and neither were the top's
 metrics and the top level of the reset check.
+
+Clock groups
+------------
+
+Run skew-groups-1 is the own skew check of commit 10d51f3 (``checks/flat_sta.sh
+skew``, one corner at a time, at 2 threads) on copies of the routed tile of
+tile-route-4 and the routed top of top-route-6, each with its final
+extraction, the same data as own-checks-7.
+
+The check had judged only the skew over all core flops, so its failure did
+not say which part of the clock had to change, and nothing held the tile
+clock pins to the allowances of the exchange and wrap budgets (Bisque-TF
+design review, row 21). It now reports the spread of each group against its
+budget (Bisque-TF specification, Clock skew between the levels), the arrival
+at each tile clock pin, and the skew of every neighbour pair and of tiles 0
+and 7 in both directions, less the common-path credit at the last clock
+buffer that the two pins share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget
+     - SS
+     - FF
+   * - Top's flops (15,899)
+     - 80 ps
+     - 93.7 ps, 428.5 to 522.2 ps (FAIL)
+     - 87.4 ps, 295.3 to 382.7 ps (FAIL)
+   * - Flops of each tile (4,388)
+     - 60 ps
+     - 45.4 ps
+     - 59.0 ps
+   * - Flops of all tiles (35,104)
+     - 80 ps
+     - 62.5 ps, 401.3 to 463.8 ps
+     - 74.3 ps, 273.0 to 347.4 ps
+   * - Memory clock pins (12)
+     - 20 ps
+     - 47.5 ps, 355.6 to 403.2 ps (FAIL)
+     - 31.8 ps, 256.1 to 288.0 ps (FAIL)
+   * - Tile clock pins (8)
+     - 20 ps
+     - 17.2 ps, 205.1 to 222.3 ps
+     - 15.2 ps, 152.1 to 167.3 ps
+   * - All core flops (51,003)
+     - 100 ps
+     - 120.9 ps (FAIL)
+     - 109.6 ps (FAIL)
+   * - Worst tile pin pair, tiles 7 and 0
+     - 42 ps at SS, 37 ps at FF
+     - 35.6 ps
+     - 31.0 ps
+   * - Tiles 3 and 4
+     - 42 ps at SS, 37 ps at FF
+     - 34.0 ps
+     - 30.0 ps
+
+Before this run the check gave only the total and the spreads of the top and
+of each tile (own-checks-7 at SS, the same figures). At FF only the total
+had been kept.
+
+::
+
+  SKEW top 15899 pins 93.7 ps, arrival 428.5 to 522.2 ps, mean 469.3 ps
+  SKEW memories 12 pins 47.5 ps, arrival 355.6 to 403.2 ps, mean 380.4 ps
+  PAIR 7 0 credit 14.3 forward 1.2 back 35.6 ps, common point tile_clock_2_0/Y
+  Memory clock pins lead the top flops' mean by 66.1 to 113.7 ps
+  FAIL flat-skew: slow skew over all core flops 120.9 ps over 100 ps; slow memory clock pins 47.5 ps over 20 ps; slow top flops 93.7 ps over 80 ps
+
+The tiles keep their budgets at both corners. The top misses in two ways: its
+own flops spread beyond 80 ps, and the centre of its window lies 42.8 ps at
+SS and 28.8 ps at FF after the tiles', against the 20 ps that the budgets
+leave. The latest top flop (``u_registers.delay[1]``) is clocked 99.9 ps at
+SS and 85.3 ps at FF after tile 7's mean, beyond the 70 ps that the tile's
+port budgets carry toward the top's registers. The hold that flat timing
+misses at FF from the tiles' candidate outputs into the collector registers
+(own-checks-7) is on the kind of path that such an offset shortens.
+
+The memory clock pins lead the top flops' mean by 66.1 to 113.7 ps at SS and
+35.8 to 67.7 ps at FF, where the tree stage of top-cts-6 had laid them for
+60 ps at SS. The EM table of lane 0 (``u_lane_0.u_em_table.u_macro``) is the
+earliest at both corners and the alignment buffer of feeder 2 the latest.
+The feeds are laid and timed with placement parasitics at SS only, so
+routing and the other corner are not seen. The check reports the lead but
+does not judge it.
+
+The pin pairs pass. A pair figure from tile A to tile B is A's late arrival
+less B's early arrival less the credit, which is the setup skew of a path
+from A to B and the hold skew of a path from B to A. The check takes each
+pin at the tile's own loads of the clock net. There the late arrival reads
+4.1 to 4.7 ps later than in the views of top-pins-1 and the early arrival
+within 0.5 ps, so the pairs read about 4 ps more skew than that run. Why the
+late arrival differs was not traced. The pairs keep 6.4 ps at SS and 6.0 ps
+at FF of the 10 ps that the allowances add for a rebuild.
+
+The selftest cases skew-budget (tile clock pins held to 1 ps) and
+skew-allowance (a pair allowance of 1 ps at FF) were run at FF, and each
+failed for its own reason. The other selftest cases and the flat timing
+task were not run.

@@ -59,7 +59,7 @@ The project needs these tools on the path:
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF of each corner, netlists with and without supply pins, and SDC files that need no sign-off helper, for both routed levels in build/handoff/, held to each other by flow/check_handoff.py (`make handoff-fault` shows it failing on planted mismatches) |
 | `make pin-order` | Writes doc/pin_order.rst, every pin of both routed levels in order along its edge |
 | `make signoff` | Both levels to GDS, `signoff run` on the tile (beside the top's build) and then the top, and `make own-checks`, outside CI; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
-| `make own-checks` | The project's own checks: four-state reset simulation, scan shift through every chain, flat timing, skew over all core flops, hold-buffer area, SLVT share, the tile's utilization on its floorplan and latency (`make check-selftest` shows each failing on a planted fault) |
+| `make own-checks` | The project's own checks: four-state reset simulation, scan shift through every chain, flat timing, skew over all core flops and within each clock group with the tile clock pin pairs, hold-buffer area, SLVT share, the tile's utilization on its floorplan and latency (`make check-selftest` shows each failing on a planted fault) |
 
 Each flow stage saves a database under `build/LEVEL/` and reruns only when
 the content of its inputs changes. The tile's tool runs use 8 threads and the
@@ -99,7 +99,7 @@ yet been run to GDS.
 | Sign-off verdict | SIGNOFF PASS | OPEN: 25 checks pass, slack open | FAIL: 25 checks pass (DRC on 210 of 1,050 windows); slack fails on two scan inputs and on two pending rows that no longer apply, now removed; electrical and IR open; levels open on the tile | tile-signoff-6, top-signoff-3 |
 | Phi wrap, flat through the eight tiles | one cycle | | +112.3 ps west, +68.1 ps east at SS, routed (+92.0 and +90.7 ps in own-checks-6, where every exchange path held by 74.3 ps or more at FF) | own-checks-6, own-checks-7 |
 | Skew over all core flops | at most 100 ps | 42.8 to 50.2 ps in each tile of tile-route-2 | 120.9 ps at SS over all 51,003 core clock pins (FAIL): the top's flops arrive at 428.5 to 522.2 ps, the tiles' at 401.3 to 463.8 ps; 109.6 ps at FF (154.3 and 130.0 ps in own-checks-6) | own-checks (first pass), own-checks-7 |
-| Top flops and tile clock pins, before repair | 50 ps | | tile pins 228.5 to 230.9 ps against 239.1 ps wanted at SS; top flops spread over 93.7 ps after routing; port registers within the port-skew limit | top-cts-6, own-checks-7, top-signoff-3 |
+| Clock groups: top flops, each tile, all tiles, memory clock pins, tile clock pins | 80, 60, 80, 20 and 20 ps | each tile 45.4 ps at SS, 59.0 ps at FF | top flops 93.7 and 87.4 ps (FAIL), memory clock pins 47.5 and 31.8 ps (FAIL), all tiles 62.5 and 74.3 ps, tile clock pins 17.2 and 15.2 ps, at SS and FF; tile pin pairs within their allowances (35.6 ps at SS, 31.0 ps at FF); port registers within the port-skew limit | skew-groups-1, top-signoff-3 |
 | Frame interval | at most 25.0 ns | | 24.995 ns | top-bench-4, top-signoff-2 |
 | Latency, first read to last frame word | at most 72 cycles | | 56 cycles | top-bench-4, top-signoff-2 |
 | Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,374 | 46,245 | tile-signoff-6, top-signoff-2 |
@@ -209,7 +209,11 @@ every miss of the own checks under a key without a colon, with its figure):
   is 120.9 ps at SS and 109.6 ps at FF against 100 ps (154.3 ps before the
   new feeds): the tiles now lie inside the top's spread, but the top's own
   flops spread over 93.7 ps and tiles 4 to 7 arrive 16 ps before tiles 0 to
-  3. The top's hold cells take 9.93% of its cell area against under 8%, most
+  3. Against the clock group budgets (run skew-groups-1) the top's flops
+  (93.7 ps at SS, 87.4 ps at FF, against 80 ps) and the memory clock pins
+  (47.5 and 31.8 ps against 20 ps) miss, and the centre of the top's window
+  lies 42.8 ps after the tiles' at SS against 20 ps. The tiles, the tile
+  clock pins and every exchanging pair of them keep their budgets. The top's hold cells take 9.93% of its cell area against under 8%, most
   of them on the feeders' scan and data inputs between gated branches. Flat
   timing at SS in the functional mode misses on the ports (-124.3 ps) and
   reads -14.0 ps of hold between registers. At FF it reads -42.0 ps of hold
