@@ -1224,6 +1224,28 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - own_checks.rst
+   * - tile-signoff-9
+     - 4df20de, data of tile-route-5 (built under the former budgets), judged against the new budgets
+     - tau_tile
+     - full sign-off, 3 jobs beside the top's global route: SIGNOFF PASS, 27 checks pass (DRC on 36 of the die's 66 windows); setup +8.8 ps at SS (exchange outputs against 786 ps), hold +0.3 ps at FF, exchange inputs +1.5 ps against -30 ps
+     - +8.8
+     - 0.0
+     - +0.3
+     -
+     - 0
+     - 3,686
+     -
+   * - top-route-9
+     - 9ec3af9 (hold repair capped at 1.5% buffers), run by the stage commands without make's tile chain
+     - bisque_tf
+     - global route: no overflow; before repair -63.9 ps (TNS -543.1), hold -22.0 ps; after repair setup +0.1 ps, hold -8.7 ps (one scan input of feeder 2 that repair could not mend), 986 hold buffers until the cap (RSZ-0060); detailed routing was stopped after track assignment to rebuild the tile on the new budgets
+     - +0.1
+     - 0.0
+     - -8.7
+     - 0
+     -
+     - 10,593
+     -
 
 Records
 -------
