@@ -1246,6 +1246,28 @@ follows the table for each run that decided something, failed ones too.
      -
      - 10,593
      -
+   * - ci-13
+     - 9ea9428, clean clone, empty HOME
+     - both
+     - CI (.ci/run): 10 of 10 checks pass in 24 min 48 s, niced beside the top's global route (12 threads) and the tile's sign-off (3 jobs); an earlier start of the same commit was stopped when the tile placement it ran was killed by mistake
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_time.rst
+   * - slew-1
+     - 94ec469, routed top of top-route-6 with its sign-off parasitics (SS), scratch OpenROAD session
+     - bisque_tf
+     - slew of the cfg_iso net of place2970: driver 263 ps (rise) in the flow's placement estimate and 291 ps with the SPEF, against the BUFx2's 320 ps limit; its three tile pins 318 to 407 ps by the estimate and 317 to 348 ps by the SPEF, with no limit, because the tile's view gives its inputs no max_transition
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

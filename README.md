@@ -18,7 +18,7 @@ calibration tables at the east end, the tower pins on the south edge, APB
 and scan on the west and the frame output on the east. `make
 pictures-routed` writes it and the routed tile, and `make pictures` the
 placed levels (doc/images/bisque_tf_placed.png of run top-place-2 and
-doc/images/tau_tile_placed.png). The routed tile of run tile-route-4 is in
+doc/images/tau_tile_placed.png). The routed tile of run tile-route-5 is in
 doc/images/tau_tile_routed.png.
 
 ## Documents
@@ -59,7 +59,7 @@ The project needs these tools on the path:
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF of each corner, netlists with and without supply pins, and SDC files that need no sign-off helper, for both routed levels in build/handoff/, held to each other by flow/check_handoff.py (`make handoff-fault` shows it failing on planted mismatches) |
 | `make pin-order` | Writes doc/pin_order.rst, every pin of both routed levels in order along its edge |
 | `make signoff` | Both levels to GDS, `signoff run` on the tile (beside the top's build) and then the top, and `make own-checks`, outside CI; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
-| `make own-checks` | The project's own checks: four-state reset simulation, scan shift through every chain, flat timing, skew over all core flops and within each clock group with the tile clock pin pairs, hold-buffer area, SLVT share, the tile's utilization on its floorplan and latency (`make check-selftest` shows each failing on a planted fault) |
+| `make own-checks` | The project's own checks: four-state reset simulation, scan shift through every chain, flat timing, skew over all core flops and within each clock group with the tile clock pin pairs, the tile views held to flat timing pin by pin, hold-buffer area, SLVT share, the tile's utilization on its floorplan and latency (`make check-selftest` shows each failing on a planted fault) |
 
 Each flow stage saves a database under `build/LEVEL/` and reruns only when
 the content of its inputs changes. The tile's tool runs use 8 threads and the
@@ -73,51 +73,53 @@ chain (runs/tile_eco.rst).
 ## Targets and results
 
 The run behind each figure is named in the last column and listed, with its
-commit, in runs/README.rst. The tile's figures come from the tile rebuilt
-with the exchange fix (commits a6fa470 to 33b3b24, runs tile-cts-3 to
-tile-signoff-6). The top's figures come from commit 3ecdd6a: its placed
-database of run top-place-3 (commit 39c6b0a) was taken through the new
-clock feeds, routing and the final stage by `make top-final` (runs top-cts-6
-and top-route-6), signed off by `signoff run --record` (top-signoff-3) and
-checked by `make own-checks` (own-checks-7). `make signoff` was not run end
-to end for this top, and the tile's sign-off was not repeated, because the
-tile did not change. Both levels are on the RTL of 39c6b0a. Timing is at SS
-with 5% OCV and 28 ps of setup uncertainty (ideal clocks at placement), and
-hold at FF. The commits after 3ecdd6a are listed under Status; they have not
-yet been run to GDS.
+commit, in runs/README.rst. Timing is at SS with 5% OCV and 28 ps of setup
+uncertainty (ideal clocks at placement), and hold at FF.
+
+The tile's figures come from the tile rebuilt with the flow of commit 933743a
+(run tile-route-5), signed off by `signoff run --record` on the exchange,
+wrap and feedthrough budgets re-derived at commit de4aa66 (tile-signoff-9).
+The tile was built under the former budgets (exchange inputs -35 ps, exchange
+outputs 803 ps) and judged against the new ones (-30 ps and 786 ps), so a
+clean `make signoff` rebuilds it first.
+
+The top was rebuilt on that tile from synthesis (top-place-4, commit 06a32b0)
+with the tile views corrected at commit 2dc1b4c (top-cts-8, top-route-9).
+It reached global route with no overflow, setup +0.1 ps and hold -8.7 ps
+after repair (top-route-9). Its detailed routing was stopped to rebuild the
+tile on the new budgets, so it has no routed or signed-off figures yet.
+Its routed and signed-off figures below still come from the previous top of
+commit 3ecdd6a on the tile of tile-route-4 (top-route-6, top-signoff-3,
+own-checks-7), marked "previous top". Both levels are on the RTL of 39c6b0a.
 
 | Target | Limit | tau_tile | bisque_tf | Run |
 |---|---|---|---|---|
-| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.5 ps | +3.8 ps | tile-place-3, top-place-3 |
-| Worst setup slack, after the tree | 0 | -4.2 ps | +3.1 ps | tile-cts-3, top-cts-6 |
-| Worst hold slack, after the tree | 0 | +3.3 ps | -7.7 ps (inside the repair's 6 ps margin, feeder 6) | tile-cts-3, top-cts-6 |
-| Worst setup slack, global route | 0 | -9.8 ps | -58.7 ps (three scan inputs of tile 7); hold +1.7 ps after repair | tile-route-4, top-route-6 |
-| Global-route overflow | 0 | 0 | 0 | tile-route-4, top-route-6 |
-| Routing violations | 0 | 0 | 0 (20,910 after the first of seven iterations) | tile-route-4, top-route-6 |
-| Worst setup slack, routed | 0 | -8.7 ps (exchange output budget) | -30.4 ps on two scan inputs (scan_in[74] into tile 6, scan_in[79] into tile 7); every other endpoint of both modes meets setup | tile-signoff-6, top-signoff-3 |
-| Worst hold slack, routed | 0 | -14.3 ps (scan inputs; exchange inputs -4.1 ps) | +1.1 ps at FF in both modes, timing the tiles by their views; flat timing reads -42.0 ps at FF into the collector registers | tile-signoff-6, top-signoff-3, own-checks-7 |
-| Sign-off verdict | SIGNOFF PASS | OPEN: 25 checks pass, slack open | FAIL: 25 checks pass (DRC on 210 of 1,050 windows); slack fails on two scan inputs and on two pending rows that no longer apply, now removed; electrical and IR open; levels open on the tile | tile-signoff-6, top-signoff-3 |
-| Phi wrap, flat through the eight tiles | one cycle | | +112.3 ps west, +68.1 ps east at SS, routed (+92.0 and +90.7 ps in own-checks-6, where every exchange path held by 74.3 ps or more at FF) | own-checks-6, own-checks-7 |
-| Skew over all core flops | at most 100 ps | 42.8 to 50.2 ps in each tile of tile-route-2 | 120.9 ps at SS over all 51,003 core clock pins (FAIL): the top's flops arrive at 428.5 to 522.2 ps, the tiles' at 401.3 to 463.8 ps; 109.6 ps at FF (154.3 and 130.0 ps in own-checks-6) | own-checks (first pass), own-checks-7 |
-| Clock groups: top flops, each tile, all tiles, memory clock pins, tile clock pins | 80, 60, 80, 20 and 20 ps | each tile 45.4 ps at SS, 59.0 ps at FF | top flops 93.7 and 87.4 ps (FAIL), memory clock pins 47.5 and 31.8 ps (FAIL), all tiles 62.5 and 74.3 ps, tile clock pins 17.2 and 15.2 ps, at SS and FF; tile pin pairs within their allowances (35.6 ps at SS, 31.0 ps at FF); port registers within the port-skew limit | skew-groups-1, top-signoff-3 |
+| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.5 ps | +18.0 ps | tile-route-5, top-place-4 |
+| Worst setup slack, after the tree | 0 | +5.7 ps | +3.0 ps | tile-route-5, top-cts-8 |
+| Worst hold slack, after the tree | 0 | -16.7 ps before repair | +2.4 ps, 1,209 hold cells (8,998 in top-cts-6) | tile-route-5, top-cts-8 |
+| Worst setup slack, global route | 0 | -17.4 ps (hold +4.0 ps after repair) | +0.1 ps after repair (-63.9 ps before), hold -8.7 ps with 986 hold cells | tile-route-5, top-route-9 |
+| Global-route overflow | 0 | 0 | 0 | tile-route-5, top-route-9 |
+| Routing violations | 0 | 0 (1 h 30 min at 8 threads) | not routed in detail (previous top: 0 after seven iterations, top-route-6) | tile-route-5, top-route-9 |
+| Worst setup slack, routed | 0 | +8.8 ps (exchange outputs against 786 ps) | previous top: -30.4 ps on two scan inputs into tiles 6 and 7 | tile-signoff-9, top-signoff-3 |
+| Worst hold slack, routed | 0 | +0.3 ps; exchange inputs +1.5 ps against -30 ps | previous top: +1.1 ps by the tiles' views, -42.0 ps in flat timing at FF | tile-signoff-9, top-signoff-3, own-checks-7 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | previous top: FAIL, 25 checks pass; slack, electrical and IR open, levels open on the tile | tile-signoff-9, top-signoff-3 |
+| Phi wrap, flat through the eight tiles | one cycle | | previous top: +112.3 ps west, +68.1 ps east at SS | own-checks-7 |
+| Skew over all core flops | at most 100 ps | | previous top: 120.9 ps at SS, 109.6 ps at FF (FAIL) | own-checks-7 |
+| Clock groups: top flops, each tile, all tiles, memory clock pins, tile clock pins | 80, 60, 80, 20 and 20 ps | each tile 45.4 ps at SS, 59.0 ps at FF | previous top: top flops 93.7 and 87.4 ps (FAIL), memory clock pins 47.5 and 31.8 ps (FAIL), all tiles 62.5 and 74.3 ps, tile clock pins 17.2 and 15.2 ps at SS and FF; exchanging tile pin pairs within their allowances (35.6 ps at SS, 31.0 ps at FF) | skew-groups-1 |
+| Tile views against flat timing | every tile pin within 10 ps | | 38 port groups beyond at SS, 31 at FF (FAIL); outputs within 8 ps | views-2 |
 | Frame interval | at most 25.0 ns | | 24.995 ns | top-bench-4, top-signoff-2 |
 | Latency, first read to last frame word | at most 72 cycles | | 56 cycles | top-bench-4, top-signoff-2 |
-| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,374 | 46,245 | tile-signoff-6, top-signoff-2 |
-| Tile utilization, scan netlist on the floorplan | 62%, within 0.17 points for the outline's rounding | 61.89% (70.73% routed, not judged) | | own-checks-8 |
-| Hold-buffer area | under 8% | 5.87% | 9.93% routed (FAIL): 11,142 hold cells, the delay cells among them | own-checks-3, own-checks-7 |
-| SLVT share | at most 35% | 18.39% | 13.54% routed | own-checks-3, own-checks-7 |
-| Bench | bit-exact frames in every run | | 10 of 10 runs | top-bench-4 |
-| Coverage | 90% of lines and branches | pass | 99.4% of lines, 99.2% of branches | tile-signoff-6, top-signoff-2 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 30 of 30, 19 of 20 | tile-signoff-5, top-mutants-3, top-signoff-2 |
+| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,374 | 46,245 | tile-signoff-9, top-signoff-2 |
+| Tile utilization, scan netlist on the floorplan | 62%, within 0.17 points for the outline's rounding | 61.89% (70.81% routed, not judged) | | own-checks-9 |
+| Hold-buffer area | under 8% | 5.87% | previous top: 9.93% (FAIL) | own-checks-9, own-checks-7 |
+| SLVT share | at most 35% | 19.39% | previous top: 13.54% | own-checks-9, own-checks-7 |
+| Bench | bit-exact frames in every run | pass | 10 of 10 runs | tile-signoff-9, top-bench-4 |
+| Coverage | 90% of lines and branches | pass | 99.4% of lines, 99.2% of branches | tile-signoff-9, top-signoff-2 |
+| Mutants | 26 of 30, 14 of 20 | pass | 30 of 30, 19 of 20 | tile-signoff-9, top-signoff-2 |
 
-Run own-checks-3 is `checks/metrics.sh` on the routed tile of run
-tile-route-4. Runs own-checks-6 and own-checks-7 are the scan shift, flat
-timing, skew and metrics checks on the routed levels of runs tile-route-4
-with top-route-5 and with top-route-6. In own-checks-7 the flat timing had
-finished its functional sessions, not its shift sessions, when this was
-written. Run own-checks-8 is the metrics and reset checks of commit c6aed66
-on the tile of tile-route-4, after the utilization moved to the floorplan and
-the reset check to the control outputs that the specification lists.
+Run own-checks-9 is `checks/metrics.sh tau_tile` on the tile of
+tile-route-5. Runs views-1 and views-2 hold the tile views to flat timing on
+the previous top (runs/tile_views.rst).
 
 ## RTL freeze
 
@@ -134,133 +136,95 @@ report, a review or a failing test, named in its commit.
 
 | Level | Outline | Area | Sign-off's die_area_um2 |
 |---|---|---|---|
-| tau_tile | 52.272 x 103.68 um | 5,419.6 um2 | 5,419.6 (runs tile-signoff-5 and tile-signoff-6) |
+| tau_tile | 52.272 x 103.68 um | 5,419.6 um2 | 5,419.6 (run tile-signoff-9) |
 | bisque_tf | 497.232 x 205.74 um | 102,300.5 um2 | 102,300.5 (runs top-signoff-1 and top-signoff-2) |
 
 ## Status
 
+The block is not signed off, and release 1.0 has not been made: the top has
+no passing sign-off run yet.
+
 Closed:
 
 - The specification, interface, constraints and review documents, the
-  reference model with its generated cases, and the feeder cycle model, which
-  loses no row with the RTL's skid at any phase.
-- The RTL of both levels at full size (eight tiles at `LANES` = 8, twelve
-  macros), frozen at 39c6b0a. The bench passes all its runs, bit-exact
-  against the model, with coverage above 99%. The mutation runs pass, and
-  each surviving mutant was shown by reasoning and a random comparison to
-  make no difference at the ports for legal inputs.
-- The tile with the exchange fix, from its RTL to GDS: its link registers
-  have clock chains of their own, and the exchange inputs are hold-fixed for
-  35 ps between the tiles' mean clocks. Its sign-off (runs tile-signoff-5
-  and tile-signoff-6) is OPEN with 25 checks passing, among them placement,
-  grid, routing, DRC, LVS by tracing, equivalence, gate simulation,
-  crossings, electrical, power and IR. Only slack is open, by 14.3 ps of
-  hold and 8.7 ps of output setup (runs/exchange_hold.rst).
-- The top, taken to GDS at commit 3ecdd6a on that tile with its new clock
-  feeds (runs top-cts-6 and top-route-6): no overflow at global route, 0
-  violations after seven iterations of detailed routing. The tree stage now
-  times its own edits with a rebuilt clock network (the timer's stale map
-  had read the tile pins 100 ps early), feeds the tile tree from the clock
-  port, delays the top's own tree by five buffers to meet it, and times the
-  memory feeds after laying them (runs/top_clock_tree.rst). Sign-off reads
-  hold as met at every corner and mode (+1.1 ps at FF) and no output missing
-  its budget, where top-signoff-2 had 354 hold misses and two output misses;
-  flat timing still finds hold misses into the collectors (see Open).
-  In its sign-off run (top-signoff-3) lock, size, design, structure, bench,
-  equivalence, coverage, crossings, grid, rtl, placement, gate simulation,
-  macros, parasitics, corners, power, LVS, mutants, exceptions, clocks,
-  constraints, SDC, routing, DRC (on the 210 of 1,050 windows that the
-  command drew) and goals pass.
-- The project's own checks, each shown failing on a planted fault. On the
-  routed levels the four-state reset simulation (RTL, tile and top
-  netlists) and the scan shift through all 84 chains of the top and 8 of the
-  tile pass (runs own-checks-5 and own-checks-6). The reset check samples
-  the outputs that the specification lists under Resets, and no longer
-  `scan_out`, which shows shift data, so it also passes on the routed tile
-  netlist, where four `scan_out` bits are unknown after reset. The tile's
-  utilization on its floorplan is 61.89% (own-checks-8).
-- Flat timing of the routed top with its eight routed tiles, one session a
-  corner and mode (own-checks-6): both wraps meet setup by 90.7 ps or more,
-  and every exchange path between neighbouring tiles holds by 74.3 ps or more
-  at FF, so the tile's -35 ps exchange budget stands in the built top.
-Open (signoff/pending lists every open sign-off item of both levels, and
-every miss of the own checks under a key without a colon, with its figure):
+  reference model with its generated cases, the feeder cycle model, the
+  integration notes (doc/integration.rst) and the pin order of both levels
+  (doc/pin_order.rst, generated from the routed top of top-route-6 and the
+  tile of tile-route-5).
+- The RTL of both levels at full size, frozen at 39c6b0a. The bench passes
+  all its runs, bit-exact against the model, with coverage above 99%.
+- The tile. Its database of tile-route-5 gives SIGNOFF PASS with 27 checks
+  passing on the re-derived budgets (tile-signoff-9): setup +8.8 ps at SS,
+  hold +0.3 ps at FF, the exchange inputs +1.5 ps against -30 ps. It was
+  built under the former budgets, so `make signoff` rebuilds it first; that
+  rebuild (tile-route-6) was under way when these figures were written.
+- The exchange, wrap and feedthrough budgets, re-derived from the routed
+  top's tile clock pins and flat timing in the specification (Clock skew
+  between the levels) and reviewed, with the review's findings and fixes in
+  the design review (Budgets between tiles, rows 17 to 24): exchange inputs
+  680 ps and -30 ps, exchange outputs 786 ps, wrap inputs 150 ps and
+  -37 ps, wrap outputs 704.5 ps and 100 ps.
+- The tile's Liberty views (flow/scripts/views.tcl): each output now carries
+  its earliest register launch beside its latest, and each input's checks
+  carry the tile's derates, so that the top times hold against the earliest
+  change (runs/tile_views.rst). `make check-views` holds every tile pin's
+  view timing to flat timing.
+- The project's own checks, each shown failing on a planted fault: reset
+  (on the outputs that the specification lists as control outputs), scan
+  shift through all 84 top chains and 8 tile chains, flat timing, skew, the
+  views against flat timing, hold-buffer share, SLVT share, the tile's
+  utilization on its floorplan (61.89%) and latency. Their misses stand in
+  signoff/pending under keys without a colon.
+- `make handoff` writes the views of both levels for the chip's integration
+  and holds them to each other (`make handoff-fault` shows the check failing),
+  tested on copies of the earlier routed databases; it has not yet run on the
+  databases of a clean `make signoff`.
 
-- The top's sign-off (top-signoff-3) is SIGNOFF FAIL with 25 checks passing, among them DRC (on the 210 of 1,050 windows that the command drew) and routing. Open: two scan
-  inputs into tiles 6 and 7 miss setup by up to 30.4 ps at SS, because the
-  tiles are now clocked with the top and the chains run 400 um from the west
-  edge into the tile's own hold cells; 10 pins exceed the 320 ps slew limit at
-  SS (373.5 ps at place2970/Y, BUFx2 drivers of the isolation coefficients
-  to three tiles each, which repair_design reports as repaired without a
-  change); the static IR drop from the bumps is 2.15% on VDD and 1.79% on VSS
-  against 1.5%, worst at single large clock buffers (runs/top_ir.rst); the
-  pending rows for hold and output setup no longer cover anything and are
-  removed; levels is open because the tile is.
-- The tile misses hold at FF by 14.3 ps on three scan inputs and by up to
-  4.1 ps on eight east exchange inputs, and 11 exchange outputs miss their
-  output budget at SS by up to 8.7 ps. A timing ECO on the routed tile
-  (flow/scripts/eco.tcl, `make tile-eco`, runs/tile_eco.rst) met the output
-  budgets and the exchange hold, but left a row input 18.5 ps short of
-  setup, so it is not in the chain to the tile's final database. The scan
-  inputs' hold cannot be met with a cell: in the functional mode their
-  setup budget leaves less room than the smallest delay cell takes at SS.
-  Commit 11a21fd moves that hold delay into the top.
-- Own checks on the routed levels (own-checks-7): skew over all core flops
-  is 120.9 ps at SS and 109.6 ps at FF against 100 ps (154.3 ps before the
-  new feeds): the tiles now lie inside the top's spread, but the top's own
-  flops spread over 93.7 ps and tiles 4 to 7 arrive 16 ps before tiles 0 to
-  3. Against the clock group budgets (run skew-groups-1) the top's flops
-  (93.7 ps at SS, 87.4 ps at FF, against 80 ps) and the memory clock pins
-  (47.5 and 31.8 ps against 20 ps) miss, and the centre of the top's window
-  lies 42.8 ps after the tiles' at SS against 20 ps. The tiles, the tile
-  clock pins and every exchanging pair of them keep their budgets. The top's hold cells take 9.93% of its cell area against under 8%, most
-  of them on the feeders' scan and data inputs between gated branches. Flat
-  timing at SS in the functional mode misses on the ports (-124.3 ps) and
-  reads -14.0 ps of hold between registers. At FF it reads -42.0 ps of hold
-  (TNS -8,682 ps) from the tiles' candidate outputs into the top's collector
-  registers (``u_collect_7.east_pair[52]``), which the top's sign-off, timing
-  the tiles by their Liberty views, passes: with the tiles now clocked
-  earlier than most of the top's flops, the views read these paths' hold
-  better than the flat netlist does. The shift-mode sessions had not ended
-  when this was written. The latency (56 cycles) and SLVT shares pass. The
-  reset and scan checks pass.
+Open (signoff/pending lists each item with its figure):
+
+- The top. Its last complete sign-off (top-signoff-3, previous top) is
+  SIGNOFF FAIL with 25 checks passing: two scan inputs into tiles 6 and 7
+  miss setup by up to 30.4 ps, 10 pins exceed the 320 ps slew limit, the
+  static IR drop is 2.15% on VDD and 1.79% on VSS against 1.5%, and levels
+  was open on the tile. The rebuilt top (top-route-9) reached global route
+  only. Its hold repair there leaves one scan input of feeder 2 at -8.7 ps,
+  which repair could not mend, and the repair is now capped at 1.5% of the
+  instances in buffers because it went on adding one an iteration without
+  gain (top-route-7, top-route-8).
+- Slew at the tile pins. The tile's views give its inputs no
+  `max_transition`, so neither the top's repair nor sign-off limits the slew
+  at a tile pin: in the previous top the isolation coefficients reached the
+  tiles at up to 348 ps at SS (run slew-1, on the parasitics of
+  top-signoff-3), while their driver place2970, a BUFx2 that feeds three
+  tiles over about 170 um, read 263 ps in the flow's estimate, under its
+  320 ps limit, so repair_design changed nothing. ``scan_in[74]`` reached
+  tile 6 at 672 ps, which cost its setup. The same slews make the
+  views' scalar input checks differ from flat timing by up to 125 ps. The
+  fix is a `max_transition` on the view's inputs, derived from the input
+  slew that the tile's checks assume; it needs the top rebuilt.
+- The tile views against flat timing (views-2): outputs agree within 8 ps,
+  but slow-driven inputs and the wrap feedthrough, whose arc has no input-slew
+  index, stay beyond 10 ps.
+- Skew over all core flops (120.9 ps at SS on the previous top; by clock
+  group the top's own flops and the memory clock pins miss their budgets of
+  the specification, Clock skew between the levels, run skew-groups-1), the top's
+  hold-buffer share (9.93%) and flat timing at FF (-42.0 ps into the
+  collectors) are figures of the previous top; the rebuilt top balances its
+  tree levels across the clock gates and has 1,209 hold cells after the
+  tree against 8,998 before, and is measured once routed.
+- The static IR drop of the previous top (2.15% on VDD, 1.79% on VSS,
+  against 1.5%). The rebuilt top has its M5 straps at 2.7 um, which the IR
+  study put at about 1.3% (runs/top_ir.rst).
+- The timing ECO as a stage of the chain: the tile now signs off without one.
 - One surviving mutant of the top and three of the tile, each shown to make
   no difference at the ports for any legal input by a random comparison, not
   a proof (runs/mutants_baseline.rst).
-- CI took 24 minutes on commit 5f42b2e (run ci-8), 54 minutes on commit
-  c3ec5b5 beside the top's sign-off (run ci-11) and 20 minutes on commit
-  08d5f0a (run ci-12), against an aim of 20. In ci-11 and ci-12 the top's
-  function run at 3 jobs ended last, most of it in mutants. tests/ci.sh now
-  gives that run 8 jobs and the tile's 3, and runs the tile's and the top's
-  flow checks side by side beside them. From the figures of ci-12 this should
-  take about 13 to 14 minutes on an idle machine, which has not been measured
-  (runs/ci_time.rst).
+- CI time. Run ci-13 (commit 9ea9428) passed 10 of 10 checks in 24 min
+  48 s, niced beside the top's global route at 12 threads and the tile's
+  sign-off at 3 jobs. The 13 to 14 minutes expected on an idle machine
+  (runs/ci_time.rst) have not been measured.
 
-The RTL freeze and the outline table above stand, with the die_area_um2 of
-both levels' sign-off runs.
-
-### Changes not yet run to GDS
-
-The commits after 3ecdd6a change the flow as follows. CI passed on all of
-them (runs ci-9 to ci-11), which takes the tile through global placement and
-both levels through the early sign-off, but neither level has been routed
-with them.
-
-- 5f42b2e: `make check-metrics` runs every part when one fails (shown in
-  own-checks-7, where the tile's utilization failed and the top's figures
-  and the latency still ran).
-- 11a21fd: the top's M5 straps at half the pitch (2.7 um), from the IR
-  study (runs/top_ir.rst); design repair again after setup repair at global
-  route, because setup repair removes buffers; a setup margin of 10 ps in
-  the tile's repairs; the tile's scan inputs held back to 100 ps after its
-  mean clock in both modes, so that their hold delay is added in the top
-  (doc/constraints.rst, Scan ports); one detailed-route procedure for the
-  route stage and the ECO.
-- c13d018: each scan run is ordered from the latest clock leaf to the
-  earliest, which cut the endpoints under hold before repair from 7,912 to
-  5,820 in a scratch tree stage of the top.
-- c3ec5b5: repair may resize scan flops among the SDFH drives and Vts, and
-  the tile's hold margin at global route stays at 6 ps. A scratch rebuild of
-  the tile with 11a21fd (run tile-next-1) met hold except 5.5 ps but missed
-  setup by 30.6 ps on row_valid, whose path took five hold cells under a
-  10 ps hold margin, and by 28.3 ps on the exchange outputs.
+Note that the Makefile's tile stages now differ from the tile in the build
+folder by the new budgets, so any target that depends on the tile (`make
+tile-final`, `make top-final`, `make signoff`, `make handoff`) rebuilds the
+tile first.
