@@ -1077,7 +1077,7 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - 8,814
-     -
+     - top_rebuild.rst
    * - top-cts-7
      - 49f7e6a, tile views of tile-route-5 from 06a32b0
      - bisque_tf
@@ -1088,7 +1088,7 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - 10,525
-     -
+     - top_rebuild.rst
    * - top-route-7
      - 49f7e6a
      - bisque_tf
@@ -1097,6 +1097,9 @@ follows the table for each run that decided something, failed ones too.
      -
      - -7.9 (in repair)
      - 0
+     -
+     -
+     - top_rebuild.rst
    * - top-pins-1
      - 3ecdd6a, data of top-route-6, scratch OpenSTA session (branch budgets)
      - bisque_tf
@@ -1195,7 +1198,7 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - 10,525
-     -
+     - top_rebuild.rst
    * - top-route-8
      - 2dc1b4c
      - bisque_tf
@@ -1206,11 +1209,18 @@ follows the table for each run that decided something, failed ones too.
      - 0
      -
      -
-     -
+     - top_rebuild.rst
    * - own-checks-9
      - 4df20de, metrics on the tile of tile-route-5
      - tau_tile
      - checks/metrics.sh tau_tile: PASS; hold cells 5.87% of cell area, SLVT 19.39% of cells, utilization 61.89% on the floorplan (70.81% routed, not judged)
+     -
+     -
+     -
+     -
+     -
+     - 3,686
+     -
    * - skew-groups-1
      - 10d51f3, copies of the final netlists and SPEFs of tile-route-4 and top-route-6, one corner at a time at 2 threads
      - both
@@ -1219,8 +1229,6 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
-     -
-     - 3,686
      -
      -
      - own_checks.rst
@@ -1245,7 +1253,7 @@ follows the table for each run that decided something, failed ones too.
      - 0
      -
      - 10,593
-     -
+     - top_rebuild.rst
    * - ci-13
      - 9ea9428, clean clone, empty HOME
      - both
