@@ -62,7 +62,22 @@ an iteration with no gain. top-route-7 and top-route-8 were stopped, and
 ``-max_iterations`` proved to have no effect on hold repair. The top's
 routing settings now cap the repair at 1.5% of the instances in buffers.
 Why the repair adds buffers that do not change the endpoint has not been
-traced.
+traced. The endpoint is the scan input where a chain crosses from feeder 1 to
+feeder 2, read on the global-route database of top-route-9 at FF:
+
+.. code-block:: text
+
+   283.6  u_feeder_1/u_even.g_entry[2].stored[134]$_DFF_P_/CLK
+   331.8  .../QN (SDFHx1_ASAP7_75t_L)
+   367.0  hold12423/Y (BUFx2_ASAP7_75t_R)
+   370.0  u_feeder_2/u_even.count[3]$_SDFFE_PP0P_/SI          data arrival
+   372.2  u_feeder_2/u_even.count[3]$_SDFFE_PP0P_/CLK         capture clock
+          -8.7 ps of hold; setup slack of the same path at SS 677.6 ps
+
+The capture clock arrives 89 ps after the launch clock, because the two
+feeders' entry registers hang on different gated branches. A delay cell
+inserted at that pin by ``insert_buffer -load_pins`` would mend it, and the
+branch skew is the cause to remove.
 
 .. list-table::
    :header-rows: 1
