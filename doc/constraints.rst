@@ -579,7 +579,24 @@ unbalanced braces.
 The tile's timing views are written from ``func.sdc`` without its
 ``set_driving_cell`` and ``set_timing_derate`` lines, because
 ``write_timing_model`` would count the clock driver into every arc and the
-top derates the views' arcs again. Keep both commands on lines of their own.
+top derates the views' delay arcs again. Keep both commands on lines of their
+own. The model that ``write_timing_model`` gives is then completed in three
+ways, because the top times hold against it:
+
+- Each output gets a second clock-to-output arc with its earliest register
+  launch beside the latest one, so that setup takes the later arc and hold
+  the earlier.
+- Each input's setup and hold arcs carry the tile's derates, which the top
+  does not apply to a check.
+
+The inputs' arcs are scalars for an ideal input slew. At SS the tile's checks
+move by 7 to 10 ps for 25 ps of input slew and by 22 to 32 ps for 100 ps
+(run slew-2), and the views give the inputs no ``max_transition``, so a
+slow-driven tile pin is timed optimistically for setup and pessimistically
+for hold by the top.
+
+``make check-views`` holds every tile pin's timing by the view to flat timing
+within 10 ps.
 
 The wrap gains when the tile's exchange registers are clocked a little early.
 A receive register that is clocked e ps before the tile's mean needs e ps

@@ -1276,6 +1276,28 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+   * - slew-2
+     - 653a7b0, routed tile of tile-route-5 with its view parasitics, scratch OpenROAD session at SS and FF
+     - tau_tile
+     - slack of every input from the clock port with the tile's derates, at input slews of 0, 25, 50, 75, 100 and 150 ps: at SS setup loses 7.1 ps (median, 9.6 ps at most) at 25 ps, 22.4 ps (31.7) at 100 ps and 29.8 ps (42.5) at 150 ps, and hold gains 6.9, 18.1 and 22.6 ps (median); at FF setup loses 6.0, 16.9 and 22.6 ps (median)
+     -
+     -
+     -
+     -
+     -
+     -
+     - tile_views.rst
+   * - views-3
+     - trial of views.tcl with input-slew tables (not committed), scratch views of tile-route-4
+     - bisque_tf with tau_tile
+     - check-views on top-route-6 at SS: FAIL, 32 groups beyond 10 ps (38 in views-2); cfg_iso setup -7.9 and hold -53.9 ps (median; +54.4 and -104.3 in views-2), but row_data hold +11.3 ps optimistic (-3.6 in views-2) and scan_in hold +39.0 ps beyond the table; the trial was not taken
+     -
+     -
+     -
+     -
+     -
+     -
+     - tile_views.rst
 
 Records
 -------

@@ -115,5 +115,22 @@ still fails, and the remaining misses are listed in signoff/pending under
   difference grows along the eight tiles, up to 97 ps at tile 7 at SS. The
   wrap is judged by flat timing (check-flat-timing).
 
+Input-slew tables (views-3)
+---------------------------
+
+Run slew-2 timed every input of the routed tile from the clock port at input
+slews of 0 to 150 ps: at SS setup loses 7.1 ps (median) at 25 ps of slew and
+22.4 ps at 100 ps, and hold gains 6.9 and 18.1 ps. A trial of views.tcl wrote
+each input's setup and hold arcs as tables over the input's slew (0 to
+300 ps) and gave the inputs a ``max_transition`` of 300 ps. On the previous
+top at SS (views-3) it brought the isolation coefficients' setup from +54.4 to
+-7.9 ps (median, view less flat) and their hold from -104.3 to -53.9 ps, but
+it made the hold of ``row_data`` optimistic by 11.3 ps (median, was -3.6 ps)
+and that of the scan inputs, which the previous top drives at up to 672 ps,
+beyond the table, by 39.0 ps. A view that errs optimistic on hold is worse than
+the scalar one, so the trial was not taken into the flow, and why the flat
+netlist gains less hold from the same slew than the tile's own session has
+not been traced.
+
 Not run: the comparison on the routed top of this rebuild, which needs the
 top's final database.
