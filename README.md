@@ -199,9 +199,12 @@ Open (signoff/pending lists each item with its figure):
   tiles over about 170 um, read 263 ps in the flow's estimate, under its
   320 ps limit, so repair_design changed nothing. ``scan_in[74]`` reached
   tile 6 at 672 ps, which cost its setup. The same slews make the
-  views' scalar input checks differ from flat timing by up to 125 ps. The
-  fix is a `max_transition` on the view's inputs, derived from the input
-  slew that the tile's checks assume; it needs the top rebuilt.
+  views' scalar input checks differ from flat timing by up to 125 ps. A
+  trial with the inputs' checks as tables over the input slew and a
+  `max_transition` of 300 ps (views-3) mended the setup side but made some
+  hold optimistic, so it was not taken (runs/tile_views.rst). A
+  `max_transition` on the view's inputs, derived from the checks' slew
+  sensitivity (run slew-2), is the next step, and it needs the top rebuilt.
 - The tile views against flat timing (views-2): outputs agree within 8 ps,
   but slow-driven inputs and the wrap feedthrough, whose arc has no input-slew
   index, stay beyond 10 ps.
