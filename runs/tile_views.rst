@@ -130,7 +130,10 @@ and that of the scan inputs, which the previous top drives at up to 672 ps,
 beyond the table, by 39.0 ps. A view that errs optimistic on hold is worse than
 the scalar one, so the trial was not taken into the flow, and why the flat
 netlist gains less hold from the same slew than the tile's own session has
-not been traced.
+not been traced. The slew is not the difference: at SS ``u_tile_7/row_data[111]``
+arrives at 47.0 ps in both the flat session (at its load ``hold3735/A``) and
+the session with the trial view, whose hold slack there reads 240.0 ps
+against 227.6 ps flat, and setup 487.7 ps against 495.3 ps.
 
 Not run: the comparison on the routed top of this rebuild, which needs the
 top's final database.
