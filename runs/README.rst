@@ -1298,6 +1298,28 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - tile_views.rst
+   * - tile-route-6
+     - 64b03f6 (the new budgets; synthesis to pins unchanged from tile-route-5)
+     - tau_tile
+     - synthesis to the final database on the re-derived budgets, 8 threads: placed -0.3, after the tree +8.1 and hold +2.6 (1,315 hold cells), global route -5.4 before and +7.2 after repair (hold +4.4, 84 hold cells), no overflow, detailed route 0 violations in 30 min, final +2.8 and hold +0.3 by the flow's own extraction
+     - +2.8 (final)
+     - 0.0
+     - +0.3
+     - 0
+     - 0
+     - 3,666
+     -
+   * - own-checks-10
+     - 64b03f6, metrics on the tile of tile-route-6
+     - tau_tile
+     - checks/metrics.sh tau_tile: PASS; hold cells 5.48% of cell area, SLVT 18.44% of cells, utilization 61.89% on the floorplan (70.43% routed, not judged)
+     -
+     -
+     -
+     -
+     -
+     - 3,666
+     -
 
 Records
 -------
