@@ -1320,6 +1320,17 @@ follows the table for each run that decided something, failed ones too.
      -
      - 3,666
      -
+   * - ci-14
+     - 6432f00, clean clone, empty HOME
+     - both
+     - CI (.ci/run): 10 of 10 checks pass in 15 min 18 s, niced beside the tile's detailed route and views (8 threads) and its sign-off (6 jobs)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_time.rst
 
 Records
 -------

@@ -18,7 +18,7 @@ calibration tables at the east end, the tower pins on the south edge, APB
 and scan on the west and the frame output on the east. `make
 pictures-routed` writes it and the routed tile, and `make pictures` the
 placed levels (doc/images/bisque_tf_placed.png of run top-place-2 and
-doc/images/tau_tile_placed.png). The routed tile of run tile-route-5 is in
+doc/images/tau_tile_placed.png). The routed tile of run tile-route-6 is in
 doc/images/tau_tile_routed.png.
 
 ## Documents
@@ -222,10 +222,9 @@ Open (signoff/pending lists each item with its figure):
 - One surviving mutant of the top and three of the tile, each shown to make
   no difference at the ports for any legal input by a random comparison, not
   a proof (runs/mutants_baseline.rst).
-- CI time. Run ci-13 (commit 9ea9428) passed 10 of 10 checks in 24 min
-  48 s, niced beside the top's global route at 12 threads and the tile's
-  sign-off at 3 jobs. The 13 to 14 minutes expected on an idle machine
-  (runs/ci_time.rst) have not been measured.
+- CI time. Run ci-14 (commit 6432f00) passed 10 of 10 checks in 15 min
+  18 s, niced beside the tile's routing and sign-off (ci-13: 24 min 48 s
+  beside the top's global route). An idle machine has not been measured.
 
 Note that the Makefile's tile stages now differ from the tile in the build
 folder by the new budgets, so any target that depends on the tile (`make
