@@ -1331,6 +1331,17 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - ci_time.rst
+   * - tile-signoff-10
+     - b591c71, data of tile-route-6
+     - tau_tile
+     - full sign-off, 6 jobs: SIGNOFF PASS, 27 checks pass (DRC on the drawn windows, LVS by tracing); setup +0.3 ps at SS (east_tower_out[1] against its 786 ps budget), hold +2.0 ps at FF; power 2.97 mW
+     - +0.3
+     - 0.0
+     - +2.0
+     -
+     - 0
+     - 3,666
+     -
 
 Records
 -------

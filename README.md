@@ -76,14 +76,13 @@ The run behind each figure is named in the last column and listed, with its
 commit, in runs/README.rst. Timing is at SS with 5% OCV and 28 ps of setup
 uncertainty (ideal clocks at placement), and hold at FF.
 
-The tile's figures come from the tile rebuilt with the flow of commit 933743a
-(run tile-route-5), signed off by `signoff run --record` on the exchange,
-wrap and feedthrough budgets re-derived at commit de4aa66 (tile-signoff-9).
-The tile was built under the former budgets (exchange inputs -35 ps, exchange
-outputs 803 ps) and judged against the new ones (-30 ps and 786 ps), so a
-clean `make signoff` rebuilds it first.
+The tile's figures come from the tile rebuilt by `make tile-final
+tile-views` at commit 64b03f6, on the exchange, wrap and feedthrough budgets
+re-derived at commit de4aa66 (run tile-route-6), and signed off by `signoff
+run --record` (tile-signoff-10). The earlier tile of tile-route-5, built
+under the former budgets, also passed against the new ones (tile-signoff-9).
 
-The top was rebuilt on that tile from synthesis (top-place-4, commit 06a32b0)
+The top was rebuilt from synthesis on the tile of tile-route-5 (top-place-4, commit 06a32b0)
 with the tile views corrected at commit 2dc1b4c (top-cts-8, top-route-9).
 It reached global route with no overflow, setup +0.1 ps and hold -8.7 ps
 after repair (top-route-9). Its detailed routing was stopped to rebuild the
@@ -94,31 +93,31 @@ own-checks-7), marked "previous top". Both levels are on the RTL of 39c6b0a.
 
 | Target | Limit | tau_tile | bisque_tf | Run |
 |---|---|---|---|---|
-| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.5 ps | +18.0 ps | tile-route-5, top-place-4 |
-| Worst setup slack, after the tree | 0 | +5.7 ps | +3.0 ps | tile-route-5, top-cts-8 |
-| Worst hold slack, after the tree | 0 | -16.7 ps before repair | +2.4 ps, 1,209 hold cells (8,998 in top-cts-6) | tile-route-5, top-cts-8 |
-| Worst setup slack, global route | 0 | -17.4 ps (hold +4.0 ps after repair) | +0.1 ps after repair (-63.9 ps before), hold -8.7 ps with 986 hold cells | tile-route-5, top-route-9 |
-| Global-route overflow | 0 | 0 | 0 | tile-route-5, top-route-9 |
-| Routing violations | 0 | 0 (1 h 30 min at 8 threads) | not routed in detail (previous top: 0 after seven iterations, top-route-6) | tile-route-5, top-route-9 |
-| Worst setup slack, routed | 0 | +8.8 ps (exchange outputs against 786 ps) | previous top: -30.4 ps on two scan inputs into tiles 6 and 7 | tile-signoff-9, top-signoff-3 |
-| Worst hold slack, routed | 0 | +0.3 ps; exchange inputs +1.5 ps against -30 ps | previous top: +1.1 ps by the tiles' views, -42.0 ps in flat timing at FF | tile-signoff-9, top-signoff-3, own-checks-7 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | previous top: FAIL, 25 checks pass; slack, electrical and IR open, levels open on the tile | tile-signoff-9, top-signoff-3 |
+| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.3 ps | +18.0 ps | tile-route-6, top-place-4 |
+| Worst setup slack, after the tree | 0 | +8.1 ps | +3.0 ps | tile-route-6, top-cts-8 |
+| Worst hold slack, after the tree | 0 | +2.6 ps, 1,315 hold cells | +2.4 ps, 1,209 hold cells (8,998 in top-cts-6) | tile-route-6, top-cts-8 |
+| Worst setup slack, global route | 0 | +7.2 ps after repair (-5.4 ps before), hold +4.4 ps | +0.1 ps after repair (-63.9 ps before), hold -8.7 ps with 986 hold cells | tile-route-6, top-route-9 |
+| Global-route overflow | 0 | 0 | 0 | tile-route-6, top-route-9 |
+| Routing violations | 0 | 0 (30 min at 8 threads) | not routed in detail (previous top: 0 after seven iterations, top-route-6) | tile-route-6, top-route-9 |
+| Worst setup slack, routed | 0 | +0.3 ps (exchange output against 786 ps) | previous top: -30.4 ps on two scan inputs into tiles 6 and 7 | tile-signoff-10, top-signoff-3 |
+| Worst hold slack, routed | 0 | +2.0 ps | previous top: +1.1 ps by the tiles' views, -42.0 ps in flat timing at FF | tile-signoff-10, top-signoff-3, own-checks-7 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | previous top: FAIL, 25 checks pass; slack, electrical and IR open, levels open on the tile | tile-signoff-10, top-signoff-3 |
 | Phi wrap, flat through the eight tiles | one cycle | | previous top: +112.3 ps west, +68.1 ps east at SS | own-checks-7 |
 | Skew over all core flops | at most 100 ps | | previous top: 120.9 ps at SS, 109.6 ps at FF (FAIL) | own-checks-7 |
 | Clock groups: top flops, each tile, all tiles, memory clock pins, tile clock pins | 80, 60, 80, 20 and 20 ps | each tile 45.4 ps at SS, 59.0 ps at FF | previous top: top flops 93.7 and 87.4 ps (FAIL), memory clock pins 47.5 and 31.8 ps (FAIL), all tiles 62.5 and 74.3 ps, tile clock pins 17.2 and 15.2 ps at SS and FF; exchanging tile pin pairs within their allowances (35.6 ps at SS, 31.0 ps at FF) | skew-groups-1 |
 | Tile views against flat timing | every tile pin within 10 ps | | 38 port groups beyond at SS, 31 at FF (FAIL); outputs within 8 ps | views-2 |
 | Frame interval | at most 25.0 ns | | 24.995 ns | top-bench-4, top-signoff-2 |
 | Latency, first read to last frame word | at most 72 cycles | | 56 cycles | top-bench-4, top-signoff-2 |
-| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,374 | 46,245 | tile-signoff-9, top-signoff-2 |
-| Tile utilization, scan netlist on the floorplan | 62%, within 0.17 points for the outline's rounding | 61.89% (70.81% routed, not judged) | | own-checks-9 |
-| Hold-buffer area | under 8% | 5.87% | previous top: 9.93% (FAIL) | own-checks-9, own-checks-7 |
-| SLVT share | at most 35% | 19.39% | previous top: 13.54% | own-checks-9, own-checks-7 |
-| Bench | bit-exact frames in every run | pass | 10 of 10 runs | tile-signoff-9, top-bench-4 |
-| Coverage | 90% of lines and branches | pass | 99.4% of lines, 99.2% of branches | tile-signoff-9, top-signoff-2 |
-| Mutants | 26 of 30, 14 of 20 | pass | 30 of 30, 19 of 20 | tile-signoff-9, top-signoff-2 |
+| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,374 | 46,245 | tile-signoff-10, top-signoff-2 |
+| Tile utilization, scan netlist on the floorplan | 62%, within 0.17 points for the outline's rounding | 61.89% (70.43% routed, not judged) | | own-checks-10 |
+| Hold-buffer area | under 8% | 5.48% | previous top: 9.93% (FAIL) | own-checks-10, own-checks-7 |
+| SLVT share | at most 35% | 18.44% | previous top: 13.54% | own-checks-10, own-checks-7 |
+| Bench | bit-exact frames in every run | pass | 10 of 10 runs | tile-signoff-10, top-bench-4 |
+| Coverage | 90% of lines and branches | pass | 99.4% of lines, 99.2% of branches | tile-signoff-10, top-signoff-2 |
+| Mutants | 26 of 30, 14 of 20 | pass | 30 of 30, 19 of 20 | tile-signoff-10, top-signoff-2 |
 
-Run own-checks-9 is `checks/metrics.sh tau_tile` on the tile of
-tile-route-5. Runs views-1 and views-2 hold the tile views to flat timing on
+Run own-checks-10 is `checks/metrics.sh tau_tile` on the tile of
+tile-route-6. Runs views-1 and views-2 hold the tile views to flat timing on
 the previous top (runs/tile_views.rst).
 
 ## RTL freeze
@@ -136,7 +135,7 @@ report, a review or a failing test, named in its commit.
 
 | Level | Outline | Area | Sign-off's die_area_um2 |
 |---|---|---|---|
-| tau_tile | 52.272 x 103.68 um | 5,419.6 um2 | 5,419.6 (run tile-signoff-9) |
+| tau_tile | 52.272 x 103.68 um | 5,419.6 um2 | 5,419.6 (runs tile-signoff-9 and tile-signoff-10) |
 | bisque_tf | 497.232 x 205.74 um | 102,300.5 um2 | 102,300.5 (runs top-signoff-1 and top-signoff-2) |
 
 ## Status
@@ -153,11 +152,13 @@ Closed:
   tile of tile-route-5).
 - The RTL of both levels at full size, frozen at 39c6b0a. The bench passes
   all its runs, bit-exact against the model, with coverage above 99%.
-- The tile. Its database of tile-route-5 gives SIGNOFF PASS with 27 checks
-  passing on the re-derived budgets (tile-signoff-9): setup +8.8 ps at SS,
-  hold +0.3 ps at FF, the exchange inputs +1.5 ps against -30 ps. It was
-  built under the former budgets, so `make signoff` rebuilds it first; that
-  rebuild (tile-route-6) was under way when these figures were written.
+- The tile. Rebuilt by `make tile-final tile-views` on the re-derived
+  budgets (tile-route-6), it gives SIGNOFF PASS with 27 checks passing
+  (tile-signoff-10): setup +0.3 ps at SS, on an exchange output against its
+  786 ps budget, and hold +2.0 ps at FF. Its own checks pass: hold cells
+  5.48% of its cell area, SLVT 18.44%, utilization 61.89% on the floorplan
+  (own-checks-10). The sign-off command judged the tile by the command
+  alone, not inside `make signoff`.
 - The exchange, wrap and feedthrough budgets, re-derived from the routed
   top's tile clock pins and flat timing in the specification (Clock skew
   between the levels) and reviewed, with the review's findings and fixes in
@@ -175,6 +176,10 @@ Closed:
   views against flat timing, hold-buffer share, SLVT share, the tile's
   utilization on its floorplan (61.89%) and latency. Their misses stand in
   signoff/pending under keys without a colon.
+- CI time. Run ci-14 (commit 6432f00) passed 10 of 10 checks in 15 min
+  18 s, niced beside the tile's routing and sign-off (ci-13: 24 min 48 s
+  beside the top's global route), against the aim of about 20 minutes. An
+  idle machine has not been measured.
 - `make handoff` writes the views of both levels for the chip's integration
   and holds them to each other (`make handoff-fault` shows the check failing),
   tested on copies of the earlier routed databases; it has not yet run on the
@@ -222,11 +227,7 @@ Open (signoff/pending lists each item with its figure):
 - One surviving mutant of the top and three of the tile, each shown to make
   no difference at the ports for any legal input by a random comparison, not
   a proof (runs/mutants_baseline.rst).
-- CI time. Run ci-14 (commit 6432f00) passed 10 of 10 checks in 15 min
-  18 s, niced beside the tile's routing and sign-off (ci-13: 24 min 48 s
-  beside the top's global route). An idle machine has not been measured.
 
-Note that the Makefile's tile stages now differ from the tile in the build
-folder by the new budgets, so any target that depends on the tile (`make
-tile-final`, `make top-final`, `make signoff`, `make handoff`) rebuilds the
-tile first.
+The rebuilt tile's views differ from those that the rebuilt top was placed
+and routed with, so `make top-final` and `make signoff` rebuild the top from
+its scan stage.
