@@ -11,11 +11,11 @@ function, ports and registers are given in Bisque-TF specification and
 Bisque-TF interface.
 
 The figures in this guide name the run that made them, as listed in Bisque-TF
-runs. The latest block is the top of commit 3ecdd6a, routed in run
+runs. The latest routed block is the top of commit 3ecdd6a, routed in run
 top-route-6, signed off in top-signoff-3 and checked in own-checks-7, on the
-tile of run tile-route-4 (signed off in tile-signoff-5 and tile-signoff-6).
-The flow changes after 3ecdd6a have not been run to GDS, and the next build
-will move the clock arrivals, power and IR drop given here.
+tile of run tile-route-4. The tile has since been rebuilt on the re-derived
+exchange budgets and signed off (tile-route-6, tile-signoff-10), and the top
+rebuilt on it will move the clock arrivals, power and IR drop given here.
 
 The flow writes the block's GDS (``make top-final``). An abstract and Liberty
 views of ``bisque_tf`` for the chip's flow are not yet written.
@@ -38,7 +38,7 @@ Outline and orientation
    * - ``tau_tile``
      - 52.272 x 103.68 (5,419.6 um2)
      - 8, R0, ``u_tile_0`` to ``u_tile_7``
-     - tile-signoff-6
+     - tile-signoff-10
    * - ``fakeram_256x128``
      - 16.72 x 84.0
      - 8, MX, one under each tile
@@ -184,7 +184,7 @@ chip's grid is not in these figures.
      - pass
      - pass
      - 0.5%
-     - tile-signoff-5, tile-signoff-6
+     - tile-signoff-10
 
 The top's drop misses its share at single large clock buffers (runs, Static
 IR drop of the top). A grid study on the routed top of top-route-5, one build
@@ -410,8 +410,8 @@ the power of the tile's own sign-off run.
      - Power (mW)
      - Run
    * - ``tau_tile``, one instance
-     - 2.93
-     - tile-signoff-5
+     - 2.97
+     - tile-signoff-10
    * - Eight tiles, as counted in the top (42.63 mW of macros less the
        SRAMs' 19.2 mW)
      - 23.4
@@ -430,9 +430,8 @@ the power of the tile's own sign-off run.
      - 65.48
      - top-signoff-3
 
-The tile figure is from tile-signoff-5, which wrote it to the recorded
-figures. The later tile-signoff-6 ran on the same tile and did not record its
-own.
+The tile figure is that of the rebuilt tile (tile-signoff-10). The top's
+figures count the tile of tile-route-4 at 2.93 mW (tile-signoff-5).
 
 Note that the workload run writes the 512 table entries over APB before its
 traffic starts, and that sign-off averages over the whole run (38,747.7 ns,
@@ -477,13 +476,12 @@ neither the tile nor the top has reached it.
      - Checks passing
      - Open
    * - ``tau_tile``
-     - tile-signoff-6 (the figures of tile-signoff-5)
-     - OPEN
-     - 25, among them placement, grid, routing, DRC, LVS, equivalence, gate
-       simulation, crossings, electrical, power and IR
-     - Slack: hold at FF misses by 14.3 ps on ``scan_in[1]`` to ``[3]`` and
-       by up to 4.1 ps on eight east exchange inputs, and 11 exchange outputs
-       miss their output budget by up to 8.7 ps at SS
+     - tile-signoff-10
+     - SIGNOFF PASS
+     - 27, among them slack (setup +0.3 ps, hold +2.0 ps), placement, grid,
+       routing, DRC, LVS, equivalence, gate simulation, crossings,
+       electrical, power and IR
+     - None
    * - ``bisque_tf``
      - top-signoff-3
      - FAIL
