@@ -223,7 +223,8 @@ Open (signoff/pending lists each item with its figure):
 - The static IR drop of the previous top (2.15% on VDD, 1.79% on VSS,
   against 1.5%). The rebuilt top has its M5 straps at 2.7 um, which the IR
   study put at about 1.3% (runs/top_ir.rst).
-- The timing ECO as a stage of the chain: the tile now signs off without one.
+- The routed-database timing ECO is not a stage of either chain. The tile
+  signs off without one, and the rebuilt top has not been routed yet.
 - One surviving mutant of the top and three of the tile, each shown to make
   no difference at the ports for any legal input by a random comparison, not
   a proof (runs/mutants_baseline.rst).
