@@ -1312,7 +1312,7 @@ follows the table for each run that decided something, failed ones too.
    * - own-checks-10
      - 64b03f6, metrics on the tile of tile-route-6
      - tau_tile
-     - checks/metrics.sh tau_tile: PASS; hold cells 5.48% of cell area, SLVT 18.44% of cells, utilization 61.89% on the floorplan (70.43% routed, not judged)
+     - checks/metrics.sh tau_tile: PASS; hold cells 5.48% of cell area, SLVT 18.44% of cells, utilization 61.89% on the floorplan (70.43% routed, not judged); scan shift of the routed netlist PASS (8 chains, 2,048 bits); four-state reset of the routed netlist PASS (804 output samples)
      -
      -
      -

@@ -156,8 +156,9 @@ Closed:
   budgets (tile-route-6), it gives SIGNOFF PASS with 27 checks passing
   (tile-signoff-10): setup +0.3 ps at SS, on an exchange output against its
   786 ps budget, and hold +2.0 ps at FF. Its own checks pass: hold cells
-  5.48% of its cell area, SLVT 18.44%, utilization 61.89% on the floorplan
-  (own-checks-10). The sign-off command judged the tile by the command
+  5.48% of its cell area, SLVT 18.44%, utilization 61.89% on the floorplan,
+  scan shift through its 8 chains and four-state reset of its routed
+  netlist (own-checks-10). The sign-off command judged the tile by the command
   alone, not inside `make signoff`.
 - The exchange, wrap and feedthrough budgets, re-derived from the routed
   top's tile clock pins and flat timing in the specification (Clock skew
