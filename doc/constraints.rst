@@ -588,12 +588,20 @@ ways, because the top times hold against it:
   the earlier.
 - Each input's setup and hold arcs carry the tile's derates, which the top
   does not apply to a check.
+- Each data input gets a ``max_transition`` of 60 ps, and its setup and hold
+  arcs, which are scalars, are taken at the worse of an ideal input slew and
+  60 ps.
 
-The inputs' arcs are scalars for an ideal input slew. At SS the tile's checks
-move by 7 to 10 ps for 25 ps of input slew and by 22 to 32 ps for 100 ps
-(run slew-2), and the views give the inputs no ``max_transition``, so a
-slow-driven tile pin is timed optimistically for setup and pessimistically
-for hold by the top.
+At SS the tile's checks move by 7 to 10 ps for 25 ps of input slew and by 22
+to 32 ps for 100 ps (run slew-2). Without a slew limit the top drove some tile
+pins at over 300 ps (the isolation coefficients at up to 373 ps, the scan
+inputs into tiles 6 and 7 at up to 672 ps) and timed them with checks for an
+ideal slew. With the limit, the top's repair buffers those nets and its
+sign-off judges the slew at the tile's pins, and a scalar check taken at the
+worse end of the allowed slews holds for any slew that passes. The price is
+pessimism of up to about 20 ps at SS on a pin that the top drives fast; the
+clock pin has no limit of this kind, since the clock tree's slew is judged
+by the clock checks.
 
 ``make check-views`` holds every tile pin's timing by the view to flat timing
 within 10 ps.

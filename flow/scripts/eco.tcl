@@ -1,16 +1,4 @@
 # Timing ECO on the routed database
-#
-# One round on the extracted layout, for the few endpoints that routing left:
-# - setup: the cells of each path that misses setup at SS are swapped to their SLVT twins,
-#   which have the same footprint and pins, so that no wire changes;
-# - hold: a delay cell goes before each endpoint that misses hold at FF, sized by the miss.
-# Only the new cells move. Global routing is renewed for the nets that they touch, and the
-# detailed router routes the whole level again from the guides. The result is timed again
-# with its own extraction.
-#
-# The resizer's repair was tried first: on the routed tile it stopped with RSZ-0074, because
-# the global routes that it estimates from no longer match the nets that antenna repair and
-# detailed routing changed.
 
 source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
@@ -58,7 +46,10 @@ file delete $report
 report_slacks "Before the ECO"
 
 # Setup: swap the cells of each missing path to SLVT, and time again until none misses or
-# no cell is left to swap
+# no cell is left to swap. The twins have the same footprint and pins, so no wire changes.
+# The resizer's repair stopped on the routed tile with RSZ-0074, because the global routes
+# that it estimates from no longer match the nets that antenna repair and detailed routing
+# changed, so the ECO makes its own edits.
 set swapped 0
 for {set round 1} {$round <= 5} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
@@ -89,6 +80,51 @@ for {set round 1} {$round <= 5} {incr round} {
   if {$swapped == $before} {
     break
   }
+}
+
+# Swap the driver of each hardened block's input that is within 2 ps of its slew limit at SS
+# to its SLVT twin, which drives the same wire faster
+set slew_swaps 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set limit [sta::max_slew_check_limit $pin max]
+    if {$limit <= 0 || $limit > 1e6} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew < $limit - 2.0} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set twin NULL
+      if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [[$cell getMaster] getName] -> stem]} {
+        set twin [[ord::get_db] findMaster ${stem}SL]
+      }
+      if {$twin ne "NULL"} {
+        $cell swapMaster $twin
+        incr slew_swaps
+        puts [format "ECO: %s to SLVT for %.1f ps at %s" [$cell getName] $slew [get_full_name $pin]]
+      }
+    }
+  }
+}
+puts "ECO: $slew_swaps drivers of block inputs swapped to SLVT"
+
+# Keep the wires where the level's ECO makes no new cells: the swaps change no footprint
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 1}]
+if {!$reroute} {
+  write_db $build/eco.odb
+  report_slacks "After the ECO, on the same parasitics"
+  puts [exec cat $report]
+  exit
 }
 
 # Hold: note the misses in shift mode, which holds the functional ones too, before any edit

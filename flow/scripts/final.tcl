@@ -3,7 +3,10 @@
 source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
 read_corners slow fast
-read_db $build/route.odb
+
+# Start from the routed database, or from the timing ECO's where the level has one
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "route"}]
+read_db $build/$routed.odb
 set block [ord::get_db_block]
 set vt_tags [lmap vt $::env(VT) {string map {VT ""} $vt}]
 

@@ -68,19 +68,47 @@ report_clock_latency
 set library $folder/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $library
 
-# Find the clock-to-output arcs of the routed model, with their load index. The placed model
-# serves only the top's placement, which repairs no hold.
-if {$stage ne "final"} {
-  exit
-}
+# Give every data input a slew limit, so that the top repairs the slew at the tile's pins and
+# its sign-off judges it there, and the checks below hold for any slew up to the limit. At SS
+# the checks move by 22 to 32 ps for 100 ps of input slew (Bisque-TF constraints,
+# Integration), so 60 ps bounds their spread over the allowed slews to about 20 ps.
+set max_slew 60
 set input [open $library]
 set lines [split [read $input] "\n"]
 close $input
+set clocks {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clocks [get_full_name $source]
+  }
+}
+set limited {}
+set port ""
+foreach line $lines {
+  lappend limited $line
+  if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
+    set port $name
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && $port ni $clocks} {
+    lappend limited "${indent}max_transition : [format %.1f $max_slew];"
+  }
+}
+set lines $limited
 
-# Add the level's derates to the inputs' setup and hold arcs. write_timing_model leaves the
-# derates out, and the top derates the model's delay arcs but not its checks, so without this
-# the inputs' checks read about 10 ps better than flat timing. Each input is timed from the
-# clock port, with and without the derates, and its constraints grow by the slack lost.
+# The placed model serves only the top's placement, which repairs no hold: write it now
+if {$stage ne "final"} {
+  set output [open $library w]
+  puts -nonewline $output [join $lines "\n"]
+  close $output
+  exit
+}
+
+# Add the level's derates to the inputs' setup and hold arcs, and take each check at the worse
+# end of the allowed input slew. write_timing_model leaves the derates out and times the inputs
+# at an ideal slew, and the top derates the model's delay arcs but not its checks, so without
+# this the inputs' checks read about 10 ps better than flat timing, and setup better again for a
+# slow-driven pin. Each input is timed from the clock port, at an ideal slew without the
+# derates, then with them at an ideal slew and at the limit, and its constraints grow by the
+# slack lost to the worse of the two.
 unset_input_delay [all_inputs -no_clocks]
 foreach clock [all_clocks] {
   set_input_delay 0 -clock $clock -add_delay [all_inputs -no_clocks]
@@ -99,11 +127,19 @@ set plain [input_slacks]
 foreach derate $derates {
   eval $derate
 }
+set ideal [input_slacks]
+set_input_transition $max_slew [all_inputs -no_clocks]
+set slow [input_slacks]
+set_input_transition 0 [all_inputs -no_clocks]
 set lost {}
-dict for {figure slack} [input_slacks] {
+dict for {figure slack} $ideal {
   set before [dict get $plain $figure]
+  set limit [dict get $slow $figure]
   if {[string is double -strict $slack] && abs($slack) < 1e6 && abs($before) < 1e6} {
-    dict set lost $figure [expr {$before - $slack}]
+    if {![string is double -strict $limit] || abs($limit) > 1e6} {
+      fail "no slack for $figure at an input slew of $max_slew ps"
+    }
+    dict set lost $figure [expr {$before - min($slack, $limit)}]
   }
 }
 set_timing_derate -early 1.0
