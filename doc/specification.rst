@@ -7,8 +7,8 @@ calorimeter trigger ASIC. It is built in ASAP7 for a core clock of
 top level (``bisque_tf``). Each tile covers eight phi columns of the slice.
 The top holds the feeders with their alignment buffers, the calibration
 tables, the sorter, the frame output and an APB3 slave, with 12 SRAM macros
-in all. The ports, registers and exact function are given in Bisque-TF
-interface, and this specification does not repeat them.
+in all. You will find the ports, registers and exact function in Bisque-TF
+interface, which this specification does not repeat.
 
 Crossing framing and the candidate frame follow the fielded FPGA trigger
 described in the eFEX firmware documentation (processor FPGA top level, with
@@ -67,9 +67,10 @@ Feeders and alignment
 
 Each feeder sits under its tile and contains two stream input registers next
 to the pins (66 bits each), a row assembler that holds a stream's low half row
-until the high half arrives, a write skid of four rows for each stream, one ``fakeram_256x128``
-alignment buffer, a read register and a row bus register. A buffer holds 21
-slots of 12 rows, 252 of its 256 entries, at address slot x 12 + row.
+until the high half arrives, a write skid of four rows for each stream, one
+``fakeram_256x128`` alignment buffer, a read register and a row bus
+register. A buffer holds 21 slots of 12 rows, 252 of its 256 entries, at
+address slot x 12 + row.
 
 The buffer is single-ported. Reads take 12 consecutive cycles of each
 crossing at both LANES values, which leaves 14 or 15 cycles for writes. A
@@ -160,7 +161,7 @@ The read scheduler decides where each crossing is written and when it is
 read. It contains a crossing timer, two slot counters, the slot bits and the
 read window. The rules that you can observe at the ports and registers are in
 Bisque-TF interface, Crossing alignment. The cases that led to this design are
-rows 13 to 15 of Bisque-TF design review.
+findings 13 to 15 of Bisque-TF design review.
 
 
 Crossing starts
@@ -1100,9 +1101,9 @@ includes the 5% derate on the branches below their last common point:
 - setup at SS: K = A's late arrival - B's early arrival - common-path credit
 - hold at FF and SS: K = B's late arrival - A's early arrival - common-path credit
 
-The common-path credits are those of the flat timing of own-checks-7: 14.3 ps
-at SS and 9.0 ps at FF between the two groups, and 21.7 to 28.4 ps at SS and
-14.9 to 20.0 ps at FF between neighbours within a group.
+The common-path credits come from the flat timing of own-checks-7. They are
+14.3 ps at SS and 9.0 ps at FF between the two groups, and 21.7 to 28.4 ps at
+SS and 14.9 to 20.0 ps at FF between neighbours within a group.
 
 .. list-table::
    :header-rows: 1
@@ -1127,18 +1128,18 @@ at SS and 9.0 ps at FF between the two groups, and 21.7 to 28.4 ps at SS and
      - 26.7 ps
 
 Hold is also timed at SS (see Clocks and modes), where the pins give more
-skew than at FF: 29.9 ps from tile 4 to tile 3 and 31.6 ps from tile 7 to
-tile 0, against 25.7 and 26.7 ps at FF.
+skew than at FF. The hold skew at SS is 29.9 ps from tile 4 to tile 3 and
+31.6 ps from tile 7 to tile 0, against 25.7 and 26.7 ps at FF.
 
 The allowance adds 10 ps to the worst measured K. Routing moved the two
-groups 15 ps apart where the tree stage saw none of it, and the two routed
-tops built so far differ by 9.6 ps in the spread of their tile pins: 7.7 ps
-in run top-route-5 (the tiles' flops of own-checks-6, less each tile's own
-spread of 45.4 ps) and 17.3 ps now. With 10 ps added, a rebuild may route
-the groups about 26 ps apart at SS. Any wider offset must be fixed in the
-top's tile tree, not carried by the tile. The flat timing of the routed
-levels shows it as lost slack on the wrap and on the exchange between tiles
-3 and 4.
+groups 15 ps apart where the tree stage saw none of it. The two routed tops
+built so far also differ by 9.6 ps in the spread of their tile pins, which
+was 7.7 ps in run top-route-5 (the tiles' flops of own-checks-6, less each
+tile's own spread of 45.4 ps) and is 17.3 ps now. With 10 ps added, a
+rebuild may route the groups about 26 ps apart at SS. Any wider offset must
+be fixed in the top's tile tree, not carried by the tile. The flat timing of
+the routed levels shows it as lost slack on the wrap and on the exchange
+between tiles 3 and 4.
 
 .. list-table::
    :header-rows: 1
@@ -1168,11 +1169,12 @@ the sending and the receiving tile, and the budgets take neither credit nor
 margin from it.
 
 The own skew check holds every neighbour pair and tiles 0 and 7 to these
-allowances in the flat timing of the routed levels, both ways: 42 ps at SS,
-which covers setup and hold there, and 37 ps at FF. It reads each pin at the
-tile's own loads of its clock net and takes the common-path credit at the
-last clock buffer that the two pins share. The sign-off command does not
-compare the budgets of the two levels. The 15.6 ps offset between the two
+allowances in both directions, in the flat timing of the routed levels. The
+allowance is 42 ps at SS, which covers setup and hold there, and 37 ps at
+FF. The check reads each pin at the tile's own loads of its clock net and
+takes the common-path credit at the last clock buffer that the two pins
+share. The sign-off command does not compare the budgets of the two
+levels. The 15.6 ps offset between the two
 groups of tiles is not yet traced.
 
 
@@ -1317,7 +1319,7 @@ receive sides are already in the budget.
      - 481.0 ps
      - about 504 ps
 
-The eastbound figure is measured: the wrap's worst path
+The eastbound figure is measured. The wrap's worst path
 (``u_row_align.u_west_link.link_out[1]`` of tile 0) takes 752.6 ps from the
 send register's clock to the receive register, and the worst neighbour path
 of the same bit, from tile 7 to tile 6, takes 271.6 ps. The westbound hook
@@ -1352,7 +1354,7 @@ width adds about 9 ps to the wrap.
 
 The westbound wrap binds. It has the longer wiring, and the allowance
 assumes that a rebuild could turn the groups around and clock tile 7 late
-against tile 0. The budget is conservative against the measured path: the
+against tile 0. The budget is conservative against the measured path. The
 flat timing's eastbound path took 844.9 ps, while the pins' 31.6 ps, the
 tile's worst sides (118.7 and 225.5 ps) and the wiring add up to 856.8 ps.
 
@@ -1499,10 +1501,10 @@ Sizing LANES
 
 Cells are counted at the first synthesis. LANES is then set to 4 or 8,
 whichever brings the tile nearest 26,000 cells, and the outline follows from
-the measured area by the formula above. The first synthesis gave 19,148 cells
-at LANES = 4 and 19,373 at LANES = 8, so LANES is 8. LANES = 4 halves the lanes but keeps
-the tile busy 24 of 26 cycles and uses the whole latency limit (see Pipeline
-and schedule).
+the measured area by the formula above. The first synthesis gave 19,148
+cells at LANES = 4 and 19,373 at LANES = 8, so LANES is 8. LANES = 4 halves
+the lanes but keeps the tile busy 24 of 26 cycles and uses the whole latency
+limit (see Pipeline and schedule).
 
 
 Scan chains
