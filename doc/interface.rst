@@ -5,7 +5,7 @@ Bisque-TF finds tau-lepton candidates in one eta slice of the Level-1
 calorimeter trigger. It takes sixteen tower streams on its south edge, finds
 and isolates candidates in eight tiles of 8 x 8 towers, calibrates them and
 sends the six highest of each bunch crossing as one frame on its east edge.
-Software sets it up through an APB3 slave on its west edge. This document
+You set it up through an APB3 slave on its west edge. This document
 gives everything that you can see at the ports and in the registers, and is
 complete enough to verify the block from.
 
@@ -150,8 +150,8 @@ the low half first. Word j of a crossing (j = 0 to 11) therefore holds row
 2(j div 2) + (s mod 2), phi columns 0 to 3 when j is even and 4 to 7 when j
 is odd. Column c of a half row sits at bits 16(c mod 4)+15 to 16(c mod 4).
 
-A tower is 16 bits: EM energy in bits 7:0 and hadronic energy in bits 15:8,
-both at 0.5 GeV a count. Rows 0, 1, 10 and 11 are eta border rows, taken
+A tower is 16 bits, with EM energy in bits 7:0 and hadronic energy in bits
+15:8, both at 0.5 GeV a count. Rows 0, 1, 10 and 11 are eta border rows, taken
 from the neighboring eta slices. Rows 2 to 9 are the tile's own rows, and
 candidates are found only there. Tile t covers global phi columns 8t to
 8t+7, and the 64 columns form a ring (column 63 is next to column 0).
@@ -169,7 +169,7 @@ Crossing starts
   after the previous start (or 25 to 27 cycles after a start that the timer
   made). If none has arrived 27 cycles after the previous start, the timer
   makes the start itself in that cycle and sets ``ERROR.TIMER``. A stream-0
-  marker at any other distance sets ``ERROR.TIMER`` and is ignored: it starts
+  marker at any other distance sets ``ERROR.TIMER`` and is ignored. It starts
   no crossing and opens no slot, and stream 0 drops its words until its next
   marker. A displaced marker therefore spoils only its own crossing.
 
@@ -334,7 +334,8 @@ validity rule suppresses.
 Latency
   The sixth word of a frame is sampled at the port a fixed number of cycles
   L after the buffers sample the first read of that crossing. L is at most
-  72, and the specification gives its value.
+  72, and its value is given in Bisque-TF specification, Pipeline and
+  schedule.
 
 
 Registers
