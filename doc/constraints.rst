@@ -64,10 +64,10 @@ Every SDC derates cells and nets by 5%, early and late. The fakeram macros
 have a typical view only, so the top derates their cells by 10%.
 
 Port budgets count from the mean clock arrival at the registers. Each SDC
-sources ``/opt/signoff/sdc.tcl`` after its clocks, case analysis and loads,
-and gives every port delay with ``at_mean_arrival``. Before the clock tree
-this is a plain ``-clock``. After it, the delay counts from the register
-nearest the mean arrival. You must source the SDC again after clock tree
+sources the sign-off command's ``sdc.tcl`` after its clocks, case analysis
+and loads, and gives every port delay with ``at_mean_arrival``. Before the
+clock tree this is a plain ``-clock``. After it, the delay counts from the
+register nearest the mean arrival. You must source the SDC again after clock tree
 synthesis, with ``::clock_tree_built`` set to 1 and before timing repair, so
 that repair sees the budgets as sign-off does.
 
@@ -182,8 +182,9 @@ a top register, which the top's clock arrival budget must keep (the
 specification, Clock skew between the levels). The exchange and wrap
 ports face other tiles, whose clock pins the top's balanced tile tree holds
 close together. They carry the skew measured between the tile clock pins of
-the routed top with an allowance for a rebuild: 42 ps for setup at SS, and
-for hold 37 ps at FF and 42 ps at SS (the specification, Tile clock pins).
+the routed top, with an allowance for a rebuild. The allowance is 42 ps for
+setup at SS, and for hold 37 ps at FF and 42 ps at SS (the specification,
+Tile clock pins).
 
 Every budget below is split from 913 ps, the period less the setup
 uncertainty.
