@@ -24,9 +24,9 @@ fixed plan. The last column names the test or run that covers the case, with
      - Feedthroughs are buffers only, with no straps or multiplexers. The top
        closes the ring with hooks outside the end tiles, and each of the eight
        tile crossings is budgeted at 60 ps (the specification, Wrap budget).
-     - Flat timing script, both wrap directions: +204.2 ps on the placed
-       levels, and +34.3 ps with the top's first clock tree and the routed
-       tile. Testbench run ties, with claims across every tile boundary and
+     - Flat timing script on both wrap directions, with +204.2 ps on the
+       placed levels and +34.3 ps with the top's first clock tree and the
+       routed tile. Testbench run ties, with claims across every tile boundary and
        the wrap.
    * - 2
      - At LANES = 4 a 24-cycle read window leaves 2 or 3 cycles of a
@@ -106,8 +106,8 @@ fixed plan. The last column names the test or run that covers the case, with
      - None. The ceiling stays at twice the estimate because synthesis
        settings alone move the count by about half. The outline, fixed at RTL
        freeze, and the utilization check bind the area.
-     - Utilization check: 63% placed and 70.2% after the clock tree and hold
-       repair of the first routed tile, which is open.
+     - Utilization check, with 63% placed and 70.2% after the clock tree and
+       hold repair of the first routed tile, which is open.
    * - 10
      - A single 27-cycle gap is 25.41 ns, and a mean over part of a
        16-crossing period can land above 25.0 ns by chance.
@@ -132,8 +132,8 @@ fixed plan. The last column names the test or run that covers the case, with
      - medium
      - Macro clock pins are tapped early from the register tree instead of
        being balanced on a separate tree.
-     - Hold-buffer area check at each level: 5.6% in the routed tile and 7.9%
-       in the top after its clock tree.
+     - Hold-buffer area check at each level, with 5.6% in the routed tile
+       and 7.9% in the top after its clock tree.
    * - 13
      - A stream that leads stream 0 by half a cycle has its marker in the
        same cycle as stream 0's on some crossings and one cycle earlier on
@@ -205,10 +205,11 @@ from the tile clock pins of the routed top (Bisque-TF specification, Tile
 clock pins, Exchange budget and Wrap budget, and Bisque-TF constraints, Tile
 port budgets). This review read those sections in full, with the SDCs and
 sign-off configurations of both levels, the rows of the runs they cite and
-the run records of the exchange hold and of the top's clock tree. The cases were worked by hand from the flat timing reports of
-own-checks-7 and the pin arrivals of top-pins-1: the exchange from tile 3 to
-tile 4 and back, both wraps, and hold from the earliest tile clocks (tiles 4
-and 7) to the latest (tiles 3 and 0), with setup at SS and hold at SS and FF.
+the run records of the exchange hold and of the top's clock tree. The cases
+were worked out from the flat timing reports of own-checks-7 and the pin
+arrivals of top-pins-1. They are the exchange from tile 3 to tile 4 and
+back, both wraps, and hold from the earliest tile clocks (tiles 4 and 7) to
+the latest (tiles 3 and 0), with setup at SS and hold at SS and FF.
 The exchange and wrap ports of the rebuilt tile were timed with the new SDC
 in run tile-budgets-3. The reports of tile-signoff-6 are no longer in the
 build folder, so its figures are taken from the runs record. No flat timing,
@@ -253,19 +254,21 @@ no top timing and no tile sign-off has been run with the new budgets.
        documents give the receive side's gain from a rebuild as about 11 ps
        at SS. The margins of 1.5 and 0.9 ps are the timed paths moved by 10
        and 5 ps, not a new timing run.
-     - Run tile-budgets-3 and the later sign-off of the rebuilt tile at FF:
-       the reference register (``g_slot[0].u_slot.u_isolation0.difference_sum[15]``)
-       stands at 141.8 ps in the output hold check of ``east_claim_out[14]``
+     - Run tile-budgets-3 and the later sign-off of the rebuilt tile. At FF
+       the reference register
+       (``g_slot[0].u_slot.u_isolation0.difference_sum[15]``) stands at
+       141.8 ps in the output hold check of ``east_claim_out[14]``
        and in the input hold check of ``east_claim_in[16]``, and at 164.8 ps
        at both ends of ``wrap_east_in[49]`` to ``wrap_east_out[49]``. At SS
        it stands at 217.1 ps in both hold checks and 255.2 ps in the output
-       setup check. Hand calculation from these reports and top-pins-1.
+       setup check. Calculation from these reports and top-pins-1.
    * - 18
      - Hold at SS is not derived, although hold is timed at SS and FF
        (Bisque-TF specification, Clocks and modes) and the tile's sign-off
-       checks hold at SS with the same input minimum. The pins give more hold skew at SS than at FF: 29.9 ps
-       from tile 4 to tile 3 and 31.6 ps from tile 7 to tile 0 (late less
-       early less 14.3 ps of common path), against 25.7 and 26.7 ps at FF.
+       checks hold at SS with the same input minimum. The pins give more
+       hold skew at SS than at FF, with 29.9 ps from tile 4 to tile 3 and
+       31.6 ps from tile 7 to tile 0 (late less early less 14.3 ps of common
+       path), against 25.7 and 26.7 ps at FF.
        With 10 ps for a rebuild the exchange needs 39.9 ps at SS, and
        -20 ps covers about 32 ps there (8 + 20 + 4 ps of channel).
      - medium
@@ -275,9 +278,9 @@ no top timing and no tile sign-off has been run with the new budgets.
 
        Applied. Tile clock pins gives the SS hold skew and a hold allowance
        of 42 ps at SS (31.6 ps measured and 10 ps for a rebuild). The
-       exchange hold table has an SS column, which binds: 42 - 8 - 4 ps
-       gives exactly the -30 ps minimum.
-     - Hand calculation from the top-pins-1 table and the SS flat report of
+       exchange hold table has an SS column. That column binds, because
+       42 - 8 - 4 ps gives exactly the -30 ps minimum.
+     - Calculation from the top-pins-1 table and the SS flat report of
        own-checks-7.
    * - 19
      - The setup split holds at SS. The exchange from tile 3 to tile 4 and
@@ -294,10 +297,11 @@ no top timing and no tile sign-off has been run with the new budgets.
        Applied. Neither section counts the 23 ps any more, and Tile clock
        pins says that the reference register's derate gives the budgets
        neither credit nor margin. The setup budgets are unchanged.
-     - Hand calculation. Flat slack in own-checks-7: wraps +112.3 and
-       +68.1 ps, exchange from tile 3 to tile 4 +556.2 ps and back
-       +588.0 ps. Run tile-budgets-3 at SS: send side 110.4 ps of 127 ps,
-       receive side 217.5 ps of 233 ps.
+     - Calculation from the reports. The flat slack in own-checks-7 is
+       +112.3 and +68.1 ps on the wraps, +556.2 ps on the exchange from
+       tile 3 to tile 4 and +588.0 ps back. In run tile-budgets-3 at SS the
+       send side takes 110.4 ps of 127 ps and the receive side 217.5 ps of
+       233 ps.
    * - 20
      - The feedthrough bound of 60 ps does not keep a rebuilt tile's
        feedthrough from growing. The rebuilt tile's own check reads 49.7 ps
@@ -323,8 +327,8 @@ no top timing and no tile sign-off has been run with the new budgets.
        because the tile's check follows the stage in the row only while
        the buffers stay alike. The rebuilt tile would keep 8.8 ps against
        the bound, a figure moved from tile-budgets-3, not timed.
-     - Run tile-budgets-3 and the later sign-off of the rebuilt tile:
-       ``wrap_east_in[49]`` to ``wrap_east_out[49]`` +10.3 ps against
+     - Run tile-budgets-3 and the later sign-off of the rebuilt tile, with
+       +10.3 ps from ``wrap_east_in[49]`` to ``wrap_east_out[49]`` against
        60 ps. Stages of 61.1 to 63.8 ps in the SS flat report of
        own-checks-7.
    * - 21
@@ -397,7 +401,7 @@ no top timing and no tile sign-off has been run with the new budgets.
        given, which changes nothing.
      - none
      - The figures stand.
-     - Hand check against the SS and FF flat reports of own-checks-7 and
+     - Check against the SS and FF flat reports of own-checks-7 and
        the SS reports of top-signoff-3 (tiles 5 to 7 within 0.1 ps).
 
 The setup budgets (exchange outputs 786 ps, exchange inputs 680 ps, wrap
