@@ -102,9 +102,9 @@ Slices on the chip
 
 The chip carries six instances of ``bisque_tf``, one for each eta slice. All
 instances are the same block with the same GDS, and they have no ports toward
-each other.
-Each instance takes the sixteen tower streams of its slice from the link
-gearboxes and sends one frame a crossing on its east edge to the merger.
+each other. Each instance takes the sixteen tower streams of its slice from
+the link gearboxes and sends one frame a crossing on its east edge to the
+merger.
 
 Note the following when you connect the slices:
 
@@ -488,10 +488,11 @@ neither the tile nor the top has reached it.
      - 25, among them structure, bench, equivalence, crossings, grid,
        placement, gate simulation, macros, power, LVS, clocks, constraints,
        routing, DRC (on 210 of 1,050 windows) and goals
-     - Slack: setup on ``scan_in[74]`` and ``scan_in[79]``. Electrical:
-       10 pins over the 320 ps slew limit at SS, worst 373.5 ps at the
-       ``BUFx2`` drivers of the ``cfg_iso`` nets. IR: 2.15% and 1.79%
-       against 1.5%. Levels: open while the tile is open
+     - Slack fails on setup at ``scan_in[74]`` and ``scan_in[79]``.
+       Electrical fails on 10 pins over the 320 ps slew limit at SS, worst
+       373.5 ps at the ``BUFx2`` drivers of the ``cfg_iso`` nets. IR fails
+       at 2.15% and 1.79% against 1.5%. Levels is open while the tile is
+       open.
 
 The project's own checks on the routed levels (own-checks-7) add the
 following:
