@@ -86,18 +86,30 @@ for {set round 1} {$round <= 5} {incr round} {
 # to its SLVT twin, which drives the same wire faster
 set slew_swaps 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set name [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock] || [string match fakeram* $name]} {
     continue
   }
+  # Read each input's limit from the block's slow view
+  set limits [dict create]
+  set input [open build/$name/views/${name}_slow.lib]
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> port]} {
+    } elseif {[regexp {max_transition : ([0-9.]+);} $line -> value]} {
+      dict set limits $port $value
+    }
+  }
+  close $input
+  if {![dict size $limits]} {
+    fail "no input slew limit in the slow view of $name"
+  }
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    set port [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![dict exists $limits $port]} {
       continue
     }
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set limit [sta::max_slew_check_limit $pin max]
-    if {$limit <= 0 || $limit > 1e6} {
-      continue
-    }
+    set limit [dict get $limits $port]
+    set pin [get_pins [$inst getName]/$port]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew < $limit - 2.0} {
       continue

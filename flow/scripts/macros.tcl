@@ -52,12 +52,26 @@ foreach inst [instances_of fakeram7_256x32 4] slot {0 1 2 3} {
   place_fixed $inst [snap $x 0.054] $y R0
 }
 
-# Cut the rows under the tiles, their channels and hooks, and around the memories
+# Cut the rows under the tiles, their channels and hooks, and around the memories. East of
+# the last tile the rows stay, so that the repair can buffer the east hook beside tile 7's
+# pins: with no row there, the hook's buffers went into the feeder band, and the wires to
+# wrap_west_in ran about 100 um down and back (155 ps of slew at the pin).
 set band [ord::microns_to_dbu [expr {$feeder_height - 1.08}]]
+lassign [tile_origin 7] last_tile_x
+set east_rows_x [ord::microns_to_dbu [expr {$last_tile_x + $tile_width + 2.16}]]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $band} {
-    odb::dbRow_destroy $row
+  set box [$row getBBox]
+  if {[$box yMax] <= $band} {
+    continue
   }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set start [expr {[$box xMin] + $site_width * int(ceil(double($east_rows_x - [$box xMin]) / $site_width))}]
+  set sites [expr {([$box xMax] - $start) / $site_width}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_east $site $start [$box yMin] $orient HORIZONTAL $sites $site_width
 }
 cut_rows -halo_width_x 2.16 -halo_width_y 1.08
 

@@ -72,7 +72,11 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $library
 # its sign-off judges it there, and the checks below hold for any slew up to the limit. At SS
 # the checks move by 22 to 32 ps for 100 ps of input slew (Bisque-TF constraints,
 # Integration), so 60 ps bounds their spread over the allowed slews to about 20 ps.
+# The wrap inputs have no check, only the feedthrough, and the hooks at the end tiles have no
+# room for buffers: at 60 ps the top's repair moved the west hook's buffers into the feeder
+# band, and the detour reached 175 ps at tile 0. They keep the library's 320 ps.
 set max_slew 60
+set wrap_max_slew 320
 set input [open $library]
 set lines [split [read $input] "\n"]
 close $input
@@ -89,7 +93,8 @@ foreach line $lines {
   if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
     set port $name
   } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && $port ni $clocks} {
-    lappend limited "${indent}max_transition : [format %.1f $max_slew];"
+    set limit [expr {[string match wrap_*_in* $port] ? $wrap_max_slew : $max_slew}]
+    lappend limited "${indent}max_transition : [format %.1f $limit];"
   }
 }
 set lines $limited
@@ -135,10 +140,9 @@ set lost {}
 dict for {figure slack} $ideal {
   set before [dict get $plain $figure]
   set limit [dict get $slow $figure]
-  if {[string is double -strict $slack] && abs($slack) < 1e6 && abs($before) < 1e6} {
-    if {![string is double -strict $limit] || abs($limit) > 1e6} {
-      fail "no slack for $figure at an input slew of $max_slew ps"
-    }
+  # A figure missing here fails below if the model has a check for it
+  if {[string is double -strict $slack] && abs($slack) < 1e6 && abs($before) < 1e6 &&
+      [string is double -strict $limit] && abs($limit) < 1e6} {
     dict set lost $figure [expr {$before - min($slack, $limit)}]
   }
 }
