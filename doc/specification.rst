@@ -295,9 +295,10 @@ Pipeline and schedule
 
 The table gives the planned cycle budget from the edge at which the buffers
 sample the first read of a crossing to the edge at which the environment
-samples the sixth frame word. These counts are the plan, not measured
-figures. The RTL sets the exact ones, and the measured latency then replaces
-the planned one here.
+samples the sixth frame word. These counts are the plan. The built RTL
+measures 56 cycles at LANES = 8 in the testbench's workload run (top-bench-4
+and top-signoff-2), 4 cycles under the plan, and the own latency check holds
+the workload run's figure to the limit of 72.
 
 .. list-table::
    :header-rows: 1
@@ -774,10 +775,12 @@ reset, and the check passes on that netlist (run own-checks-8).
 Floorplan
 ---------
 
-The die is a wide rectangle of about 500 x 215 um. The eight tiles sit in one
+The die is a wide rectangle of 497.232 x 205.74 um. The eight tiles sit in one
 row along the north edge, all in orientation R0, in phi order from tile 0 at
 the west to tile 7 at the east. The channels between them are 6 um, within
-the limit of 8 um, and the wrap hooks take about 5 um outside each end tile.
+the limit of 8 um. The wrap hook west of tile 0 is 4.32 um wide, and the
+32.4 um east of tile 7 holds the east hook and, below the tiles, the
+calibration tables.
 
 Under each tile is its feeder column. The two streams' pins are on the south
 edge below it, then the input registers, the alignment buffer with its pin
@@ -799,7 +802,7 @@ between tile 3 and tile 4.
    * - South
      - ``tower_*``, ``clk``, ``rst_n``
      - 1,058
-     - about 0.47 um (132 stream pins in each 62 um feeder column)
+     - about 0.44 um (132 stream pins in each 58.32 um feeder column)
    * - East
      - ``cand_*``
      - 34
@@ -822,12 +825,12 @@ between tile 3 and tile 4.
        ``clk``, ``rst_n``
      - 275
      - M5
-     - about 4 (56.16 um at 0.048 um)
+     - about 4 (52.272 um at 0.048 um)
    * - East, west
      - exchange and feedthrough
      - 216 each
      - M4
-     - about 10 (112.05 um at 0.048 um)
+     - about 10 (103.68 um at 0.048 um)
 
 The tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. The tile grid has M1 and M2 rails and M5 and M6 straps, with its supply
