@@ -23,7 +23,8 @@ fixed plan. The last column names the test or run that covers the case, with
      - high
      - Feedthroughs are buffers only, with no straps or multiplexers. The top
        closes the ring with hooks outside the end tiles, and each of the eight
-       tile crossings is budgeted at 60 ps (the specification, Wrap budget).
+       tile crossings is budgeted at 60 ps (the specification, Wrap budget),
+       58.5 ps since row 20.
      - Flat timing script on both wrap directions, with +204.2 ps on the
        placed levels and +34.3 ps with the top's first clock tree and the
        routed tile. Testbench run ties, with claims across every tile boundary and
@@ -123,7 +124,8 @@ fixed plan. The last column names the test or run that covers the case, with
      - medium
      - Skew is shared as 30 ps inside a tile, 50 ps across the tile clock
        pins and the top's flops, and 20 ps for the flat analysis. The
-       exchange hold margin is set in row 16.
+       exchange hold margin is set in row 16. The specification now budgets
+       skew by clock group instead (Clock skew between the levels).
      - Skew script over all core flops (188.6 ps with the top's first clock
        tree, open), and the flat timing script for hold at FF.
    * - 12
