@@ -1342,6 +1342,94 @@ follows the table for each run that decided something, failed ones too.
      - 0
      - 3,666
      -
+   * - tile-route-7
+     - 57bde55 from an empty build folder; its stages' inputs are those of 7fab6ca
+     - tau_tile
+     - final database and views: the same global route as tile-route-6 (+7.2 ps after repair, -5.4 ps before, hold +4.4 ps), detailed route in 30 min at 8 threads, views with the 60 ps input slew limit (320 ps on the wrap inputs)
+     - +7.2
+     - 0.0
+     - +4.4
+     - 0
+     - 0
+     - 3,666
+     - clean_build.rst
+   * - top-place-5
+     - 4cbb70a
+     - bisque_tf
+     - detailed placement with the 60 ps limit on every tile input: 59 slew nets repaired with 342 buffers; the hooks of both end tiles buffered in the feeder band, 155 to 164 ps at tile 7's wrap_west_in[48] to [50]
+     - +9.3
+     - 0.0
+     -
+     -
+     -
+     -
+     - clean_build.rst
+   * - top-place-6
+     - 266fade before its views change (rows kept east of tile 7)
+     - bisque_tf
+     - detailed placement: 49 slew nets, 327 buffers; east hook clean, west hook detours up to 175 ps at tile 0's wrap_east_in[53]
+     - +6.9
+     - 0.0
+     -
+     -
+     -
+     -
+     - clean_build.rst
+   * - top-place-7
+     - 266fade
+     - bisque_tf
+     - detailed placement with the wrap inputs at 320 ps: 19 slew nets, 301 buffers; every tile input at most 59.7 ps (estimated wires)
+     - +11.7
+     - 0.0
+     -
+     -
+     -
+     - 8,939
+     - clean_build.rst
+   * - ci-15
+     - 266fade, clean clone, empty HOME
+     - both
+     - CI: 10 of 10 checks pass in 10 min 14 s, niced beside the top's placement at 12 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_time.rst
+   * - tile-signoff-11
+     - 7fab6ca, inside make signoff, data of tile-route-7
+     - tau_tile
+     - full sign-off, 3 jobs beside the top's tree and global route: SIGNOFF PASS, 27 checks pass; setup +1.6 ps at SS, hold +1.2 ps at FF; power 2.97 mW
+     - +1.6
+     - 0.0
+     - +1.2
+     -
+     - 0
+     - 3,666
+     -
+   * - top-cts-9
+     - 7fab6ca, inside make signoff
+     - bisque_tf
+     - clock tree: 4 root delay stages, tile clock pins 228.7 to 231.1 ps against 222.1 ps wanted; 6,806 hold misses (worst -82.2 ps, TNS -108.4 ns at the feeders' word registers) took 7,558 hold cells, because the ungated register tree reached its flops about 85 ps after the gated branches at FF
+     - +7.3
+     - 0.0
+     - +2.0
+     -
+     -
+     - 10,663
+     - clean_build.rst
+   * - top-route-10
+     - 7fab6ca, inside make signoff
+     - bisque_tf
+     - global route: no overflow; before repair -78.7 ps (TNS -891.0 ps), hold -39.8 ps; after repair setup +2.8 ps, hold -26.5 ps with 1,023 hold buffers until the cap (RSZ-0060), about 20 endpoints left below 0, the worst on scan inputs from feeder 1 into feeder 0
+     - +2.8
+     - 0.0
+     - -26.5
+     - 0
+     -
+     - 10,739
+     - clean_build.rst
 
 Records
 -------

@@ -60,3 +60,80 @@ driver of every tile input within 2 ps of its slew limit. Both keep every
 footprint, so no wire changes and no new route is needed. A hold miss is
 reported but not mended, because a delay cell needs a new detailed route of
 the top, about two hours.
+
+Tile sign-off
+-------------
+
+Inside ``make signoff`` at commit 7fab6ca the tile's sign-off ran at 3 jobs
+beside the top's tree and global route and gave SIGNOFF PASS with 27 checks
+(tile-signoff-11). Detailed routing did not repeat tile-route-6 exactly: the
+wire length is 111,763 um against 111,771 um, setup +1.6 ps against +0.3 ps
+and hold +1.2 ps against +2.0 ps.
+
+Clock tree and global route of the top
+--------------------------------------
+
+The tree stage (top-cts-9) chose four stages of root delay where top-cts-8
+chose three, and its hold repair needed 7,558 cells against 1,209. The
+worst of the 6,806 misses were tower inputs into the feeders' word
+registers:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 6806 endpoints with hold violations.
+           0 |  0 |    0 | 0 | +0.0% | -82.222 | -108398.852 | u_feeder_4/u_even.word[36]$_DFF_P_/D
+       final |  6 | 7558 | 0 | +1.2% |   6.000 |       0.000 | u_feeder_4/row_data[124]$_DFF_P_/D
+
+At FF the input's budget counts from the mean register clock, which the
+gated low-half registers of the same feeder reach at 276.5 ps, through
+``delaybuf_13`` to ``delaybuf_17`` and a clock gate. The word registers hang
+on the ungated register tree, which the tree builder put behind four delay
+buffers of its own (``delaybuf_38`` to ``delaybuf_41``, about 65 ps) and six
+levels of BUFx24, and they see the clock at 362.0 ps. The tree builder
+balances the register tree against the tree that holds the clock gates up to
+the gates' clock pins, not to the registers behind them, so the gated
+registers come out about 85 ps early. That spread also misses the top
+flops' skew budget of 80 ps. The fix belongs in the tree stage.
+
+Global routing (top-route-10) had no overflow. Setup repair took the worst
+slack from -78.7 ps to +2.8 ps, and hold repair stopped at its cap of 1.5%
+of the instances (1,023 buffers, RSZ-0060) with about 20 endpoints still
+below zero at FF:
+
+.. code-block:: text
+
+   u_feeder_1/u_even.low_half[3]$_DFF_P_/QN    u_feeder_0/u_odd.g_entry[0].stored[24]$_DFF_P_/SI   -26.48
+   u_feeder_1/u_odd.g_entry[1].stored[27]$_DFF_P_/QN  u_feeder_0/u_odd.g_entry[0].stored[132]$_DFF_P_/SI  -23.36
+   u_feeder_0/u_odd.low_half[33]$_DFF_P_/QN    u_feeder_0/u_odd.g_entry[0].stored[33]$_DFF_P_/D    -16.61
+
+The cap was set after top-route-7 and top-route-8, whose repair stopped
+gaining after about 500 buffers. Here the total still fell when the cap was
+reached (-1,308.8 ps at 310 iterations). Detailed routing went on, because a
+second global route would have cost the session's sign-off of the top, and
+the swap-only ECO cannot mend hold, so this top is expected to miss hold at
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-cts-8 / top-route-9
+     - top-cts-9 / top-route-10
+   * - Root delay stages
+     - 3
+     - 4
+   * - Hold cells, tree stage
+     - 1,209
+     - 7,558
+   * - Setup / hold after the tree
+     - +3.0 / +2.4 ps
+     - +7.3 / +2.0 ps
+   * - Setup before / after repair, global route
+     - -63.9 / +0.1 ps
+     - -78.7 / +2.8 ps
+   * - Hold after repair, global route
+     - -8.7 ps, 986 hold buffers
+     - -26.5 ps, 1,023 hold buffers
+   * - Cell area after global route
+     - 10,593 um2
+     - 10,739 um2

@@ -23,10 +23,10 @@ tau_tile,core_area_um2,5252.3
 tau_tile,die_area_um2,5419.56
 tau_tile,excepted_endpoints,0
 tau_tile,exceptions,4
-tau_tile,hold_slack_ns,0.001988
+tau_tile,hold_slack_ns,0.00122
 tau_tile,period_ns,0.941
-tau_tile,power_mw,2.96641
-tau_tile,setup_slack_ns,0.00031
+tau_tile,power_mw,2.96612
+tau_tile,setup_slack_ns,0.001569
 tau_tile,synth_cells,19374
 tau_tile,timed_endpoints,18244
-tau_tile,wire_length_um,111771
+tau_tile,wire_length_um,111763
