@@ -1430,6 +1430,17 @@ follows the table for each run that decided something, failed ones too.
      -
      - 10,739
      - clean_build.rst
+   * - cts-try-1
+     - 7fab6ca with the register tree's delay buffers removed, scratch copy of top-place-7
+     - bisque_tf
+     - clock tree trial, stopped at hold repair: root delay 6 stages, 9,441 hold misses (worst -94.6 ps, TNS -148.2 ns) against 6,806 (-82.2 ps) in top-cts-9
+     -
+     -
+     - -94.6
+     -
+     -
+     -
+     - clean_build.rst
 
 Records
 -------

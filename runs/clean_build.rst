@@ -95,6 +95,22 @@ the gates' clock pins, not to the registers behind them, so the gated
 registers come out about 85 ps early. That spread also misses the top
 flops' skew budget of 80 ps. The fix belongs in the tree stage.
 
+One attempt at it ran on a copy of the placed top at 3 threads beside the
+detailed route (run cts-try-1, not in the flow): the four delay buffers
+ahead of the register tree were taken out right after the tree builder. The
+root delay then grew from four stages to six to keep the tiles' lead, and
+hold got worse, not better:
+
+.. code-block:: text
+
+   Removed 4 delay buffers ahead of the register tree
+   Root delay of 6 stages
+   [INFO RSZ-0046] Found 9441 endpoints with hold violations.
+           0 |  0 |    0 | 0 | +0.0% | -94.629 | -148245.016 | u_feeder_3/read_row[58]$_DFF_P_/SI
+
+The run was stopped there. The gated and ungated branches need to be
+measured one by one before the next attempt.
+
 Global routing (top-route-10) had no overflow. Setup repair took the worst
 slack from -78.7 ps to +2.8 ps, and hold repair stopped at its cap of 1.5%
 of the instances (1,023 buffers, RSZ-0060) with about 20 endpoints still
