@@ -108,8 +108,33 @@ hold got worse, not better:
    [INFO RSZ-0046] Found 9441 endpoints with hold violations.
            0 |  0 |    0 | 0 | +0.0% | -94.629 | -148245.016 | u_feeder_3/read_row[58]$_DFF_P_/SI
 
-The run was stopped there. The gated and ungated branches need to be
-measured one by one before the next attempt.
+The run was stopped there. The branches of top-cts-9 were then measured one
+by one, at FF on the tree stage's database with estimated wires (latest
+arrival at each clock pin, 5% late derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins of the core clock
+     - Count
+     - Mean arrival at FF
+     - Range
+   * - Behind the 93 clock gates, by gate
+     - 64 to 256 a gate
+     - 312.8 to 375.5 ps
+     - within 10 ps in each gate
+   * - Ungated
+     - 4,411
+     - 345.7 ps
+     - 320 to 373 ps
+
+The entry gates of feeder 7 lead at 313 ps and those of feeder 2 trail at
+375 ps. The hold of a tower input counts from the early arrival of the
+reference register (276.5 ps at FF), against the late arrival of its
+capture register (362.0 ps), so on an insertion delay of about 320 ps the
+5% derates alone take about 32 ps of the 85 ps. A tree for the top
+therefore has to cut the insertion delay as well as match the gated
+branches to each other.
 
 Global routing (top-route-10) had no overflow. Setup repair took the worst
 slack from -78.7 ps to +2.8 ps, and hold repair stopped at its cap of 1.5%
