@@ -55,7 +55,7 @@ The project needs these tools on the path:
 | `make tile-place`, `make top-place` | Synthesis, scan swap, floorplan, grid, pins and placement of a level |
 | `make check-floorplan` | Both placed levels held to the floorplan and scan targets |
 | `make wrap-timing` | Both phi-wrap directions timed flat through the eight placed tiles |
-| `make tile-final`, `make top-final` | Clock tree, routing, fill, final database and GDS of a level; `make tile-views` writes the tile's LEF and one Liberty file a corner from its routed database |
+| `make tile-final`, `make top-final` | Clock tree, routing, fill, final database and GDS of a level, with the top's timing ECO (`make top-eco`) between its routing and its final stage; `make tile-views` writes the tile's LEF and one Liberty file a corner from its routed database |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF of each corner, netlists with and without supply pins, and SDC files that need no sign-off helper, for both routed levels in build/handoff/, held to each other by flow/check_handoff.py (`make handoff-fault` shows it failing on planted mismatches) |
 | `make pin-order` | Writes doc/pin_order.rst, every pin of both routed levels in order along its edge |
 | `make signoff` | Both levels to GDS, `signoff run` on the tile (beside the top's build) and then the top, and `make own-checks`, outside CI; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
@@ -66,9 +66,11 @@ the content of its inputs changes. The tile's tool runs use 8 threads and the
 top's 12 (`NUM_CORES` and `TOP_CORES`), which the Makefile pins, because
 results repeat exactly only at a fixed thread count. In `make signoff` the
 tile's sign-off runs at 3 jobs beside the top's build. `build/` may be a
-link to a cache folder. `make tile-eco` runs the timing ECO of
-flow/scripts/eco.tcl on the routed tile; it is not yet part of the tile's
-chain (runs/tile_eco.rst).
+link to a cache folder. The top's chain runs the timing ECO of
+flow/scripts/eco.tcl on its routed database with SLVT swaps only, which keep
+every wire (`make top-eco`). `make tile-eco` runs the same script on the
+routed tile with delay cells and a new detailed route. The tile signs off
+without it, so it is not part of the tile's chain (runs/tile_eco.rst).
 
 ## Targets and results
 
