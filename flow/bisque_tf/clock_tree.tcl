@@ -231,6 +231,93 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
+# Mean arrival at SS of the flops below a clock net, through buffers, stopping at clock gates
+proc sink_mean {net} {
+  set arrivals {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      } elseif {[string match BUFx* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+
+# Delay each clock gate whose registers arrive early against the ungated ones. The tree
+# builder balances the gates' clock pins, not the registers behind them: in top-cts-9 the
+# gated groups' means spread over 63 ps at FF and the hold repair needed 7,558 cells. Each
+# early gate gets a chain of small buffers at its clock pin, sized first at 15 ps a stage
+# and then by the stage delay measured on it.
+set ungated [lindex [sink_mean $clock_root] 0]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    set sinks [sink_mean [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks] && [lindex $sinks 0] < $ungated - 5.0} {
+      lappend gates [list $inst [[$inst findITerm CLK] getNet] [lindex $sinks 0] 15.0]
+    }
+  }
+}
+puts [format "Ungated flops at %.1f ps, %d clock gates earlier by more than 5 ps" $ungated [llength $gates]]
+set gate_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set laid {}
+  foreach gate $gates {
+    lassign $gate inst feed mean stage_delay
+    set prefix gate_clock_delay_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    remove_chain $prefix
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $feed
+    set stages [expr {max(0, int(round(($ungated - $mean) / $stage_delay)))}]
+    set net $feed
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set driver [odb::dbInst_create $block $gate_master ${prefix}_$stage]
+      [$driver findITerm A] connect $net
+      set net [odb::dbNet_create $block ${prefix}_${stage}_out]
+      $net setSigType CLOCK
+      [$driver findITerm Y] connect $net
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+    }
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+    lappend laid [list $inst $feed $mean $stage_delay $stages]
+  }
+  time_clock
+  set gates {}
+  set spread {}
+  foreach gate $laid {
+    lassign $gate inst feed mean stage_delay stages
+    set now [lindex [sink_mean [[$inst findITerm GCLK] getNet]] 0]
+    lappend spread $now
+    if {$stages} {
+      set stage_delay [expr {max(5.0, ($now - $mean) / $stages)}]
+    }
+    lappend gates [list $inst $feed $mean $stage_delay]
+  }
+  if {[llength $spread]} {
+    puts [format "  pass %d: delayed gates' flops at %.1f to %.1f ps" $pass \
+      [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+  }
+}
+
 # Clock the tiles through a balanced binary tree along the row of their clock pins, so that
 # neighbouring tiles see the same clock for the exchange. Fed like the memories, the tile pins
 # spread over 81 ps and two neighbours differed by 60 ps. Its branch points sit in the band
