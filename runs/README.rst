@@ -1422,7 +1422,7 @@ follows the table for each run that decided something, failed ones too.
    * - top-route-10
      - 7fab6ca, inside make signoff
      - bisque_tf
-     - global route: no overflow; before repair -78.7 ps (TNS -891.0 ps), hold -39.8 ps; after repair setup +2.8 ps, hold -26.5 ps with 1,023 hold buffers until the cap (RSZ-0060), about 20 endpoints left below 0, the worst on scan inputs from feeder 1 into feeder 0
+     - global route: no overflow; before repair -78.7 ps (TNS -891.0 ps), hold -39.8 ps; after repair setup +2.8 ps, hold -26.5 ps with 1,023 hold buffers until the cap (RSZ-0060), about 20 endpoints left below 0, the worst on scan inputs from feeder 1 into feeder 0. Detailed routing left 24,659 violations after its first pass (40 min) and was stopped 28 min into the second, at 15,047, with ``make signoff``
      - +2.8
      - 0.0
      - -26.5
@@ -1440,6 +1440,17 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      -
+     - clean_build.rst
+   * - cts-try-2
+     - 1651acb, scratch copy of top-place-7
+     - bisque_tf
+     - clock tree with the early clock gates delayed to the ungated flops' mean (46 gates): gated groups' means 332.1 to 374.7 ps at FF (312.8 to 375.5 in top-cts-9), tile pins within 1.1 ps of the wanted arrival; 7,081 hold misses (worst -66.0 ps, TNS -88.8 ns) took 7,404 hold cells; not routed
+     - +4.4
+     - 0.0
+     - +0.2
+     -
+     -
+     - 10,650
      - clean_build.rst
 
 Records

@@ -136,6 +136,82 @@ capture register (362.0 ps), so on an insertion delay of about 320 ps the
 therefore has to cut the insertion delay as well as match the gated
 branches to each other.
 
+The hold cells of top-cts-9, sorted by the pin that each chain of them ends
+at, show where the rest comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where the hold cells end
+     - Cells
+     - Area (um2)
+   * - Scan inputs of the feeders' entry registers (``g_entry``)
+     - 2,359
+     - 240.8
+   * - Tower inputs, through their port buffers and into the word registers
+     - 2,097
+     - 214.0
+   * - Logic ahead of the alignment buffers and row queues (``OA21``,
+       ``AO21`` and others)
+     - 840
+     - 85.7
+   * - Row data registers
+     - 246
+     - 25.1
+   * - Other scan inputs, and mixed
+     - 623
+     - 63.0
+   * - All cells named as hold cells
+     - 6,165
+     - 628.4
+
+The scan inputs of the entry registers take the largest share. The chains
+are ordered by clock leaf after the tree, but a chain still steps between
+the entry registers of different gates, whose clocks differ by up to 60 ps.
+
+A second trial (cts-try-2, on the same placement) delays every clock gate
+whose registers lead the ungated flops by more than 5 ps, with a chain of
+``BUFx4f`` at the gate's clock pin, sized at 15 ps a stage and then by the
+measured stage delay:
+
+.. code-block:: text
+
+   Ungated flops at 432.0 ps, 46 clock gates earlier by more than 5 ps
+     pass 0: delayed gates' flops at 422.0 to 437.9 ps
+     pass 1: delayed gates' flops at 425.4 to 441.1 ps
+   Root delay of 4 stages
+   Tile clock pins at 228.7 to 231.1 ps, 230.5 ps wanted
+   [INFO RSZ-0046] Found 7081 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7404 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the tree stage
+     - top-cts-9
+     - cts-try-2
+   * - Gated groups' mean arrival at FF
+     - 312.8 to 375.5 ps
+     - 332.1 to 374.7 ps
+   * - Tile clock pins against the wanted arrival
+     - 9.0 ps late
+     - 0.6 ps late
+   * - Worst hold / TNS before repair
+     - -82.2 ps / -108.4 ns
+     - -66.0 ps / -88.8 ns
+   * - Hold cells
+     - 7,558
+     - 7,404
+   * - Setup / hold after repair
+     - +7.3 / +2.0 ps
+     - +4.4 / +0.2 ps
+
+The step is in the top's tree stage from commit 1651acb on. It aligns the
+early gates but not the late ones (the entry gates of feeder 2 stay about
+30 ps after the ungated mean), and it moves the hold cells little, because
+most of them lie on the scan steps between gates and on the tower inputs.
+The trial was not routed.
+
 Global routing (top-route-10) had no overflow. Setup repair took the worst
 slack from -78.7 ps to +2.8 ps, and hold repair stopped at its cap of 1.5%
 of the instances (1,023 buffers, RSZ-0060) with about 20 endpoints still
