@@ -165,7 +165,9 @@ at, show where the rest comes from:
      - 6,165
      - 628.4
 
-The scan inputs of the entry registers take the largest share. The chains
+The database holds 6,165 cells whose names mark them as hold cells, against
+the 7,558 that the repair reported, and the difference was not traced. The
+scan inputs of the entry registers take the largest share. The chains
 are ordered by clock leaf after the tree, but a chain still steps between
 the entry registers of different gates, whose clocks differ by up to 60 ps.
 
