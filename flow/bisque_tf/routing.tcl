@@ -5,12 +5,13 @@
 # misses, and global routing changes the rest. The margin covers the 10 ps by which the routed
 # top's hold at FF fell below its global-route estimate (run top-route-5).
 set setup_repair {}
-# The repair may add buffers up to 1.5% of the instances. On the global routes of top-route-7
+# The repair may add buffers up to 3% of the instances. On the global routes of top-route-7
 # and top-route-8 its hold TNS stopped falling after about 500 buffers (at -12.3 and -8.7 ps,
 # one scan input of feeder 2 left), and it went on adding a buffer an iteration, which
-# -max_iterations did not stop.
+# -max_iterations did not stop. At 1.5% top-route-10 stopped with its TNS still falling
+# and real misses of up to 26.5 ps left.
 set route_hold_repair 1
-set hold_repair {-hold_margin 10 -max_buffer_percent 1.5}
+set hold_repair {-hold_margin 10 -max_buffer_percent 3}
 
 # Detailed route iterations
 # The top started at 18,384 violations in its first pass, so the router stops after 24
