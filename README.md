@@ -78,49 +78,48 @@ The run behind each figure is named in the last column and listed, with its
 commit, in runs/README.rst. Timing is at SS with 5% OCV and 28 ps of setup
 uncertainty (ideal clocks at placement), and hold at FF.
 
-The tile's figures come from the tile rebuilt by `make tile-final
-tile-views` at commit 64b03f6, on the exchange, wrap and feedthrough budgets
-re-derived at commit de4aa66 (run tile-route-6), and signed off by `signoff
-run --record` (tile-signoff-10). The earlier tile of tile-route-5, built
-under the former budgets, also passed against the new ones (tile-signoff-9).
-
-The top was rebuilt from synthesis on the tile of tile-route-5 (top-place-4, commit 06a32b0)
-with the tile views corrected at commit 2dc1b4c (top-cts-8, top-route-9).
-It reached global route with no overflow, setup +0.1 ps and hold -8.7 ps
-after repair (top-route-9). Its detailed routing was stopped to rebuild the
-tile on the new budgets, so it has no routed or signed-off figures yet.
-Its routed and signed-off figures below still come from the previous top of
+Both levels were rebuilt from an empty build folder (runs/clean_build.rst).
+The tile's stages, built by `make tile-final tile-views`, match commit
+7fab6ca (tile-route-7), and `make signoff SIGNOFF_FLAGS=--record` at that
+commit gave the tile SIGNOFF PASS (tile-signoff-11). The same `make signoff`
+built the top through its tree (top-cts-9) and global route (top-route-10),
+and was stopped 28 minutes into the second pass of the top's detailed route,
+because that route would have ended after the session's time. The top's
+routed and signed-off figures therefore still come from the previous top of
 commit 3ecdd6a on the tile of tile-route-4 (top-route-6, top-signoff-3,
 own-checks-7), marked "previous top". Both levels are on the RTL of 39c6b0a.
 
 | Target | Limit | tau_tile | bisque_tf | Run |
 |---|---|---|---|---|
-| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.3 ps | +18.0 ps | tile-route-6, top-place-4 |
-| Worst setup slack, after the tree | 0 | +8.1 ps | +3.0 ps | tile-route-6, top-cts-8 |
-| Worst hold slack, after the tree | 0 | +2.6 ps, 1,315 hold cells | +2.4 ps, 1,209 hold cells (8,998 in top-cts-6) | tile-route-6, top-cts-8 |
-| Worst setup slack, global route | 0 | +7.2 ps after repair (-5.4 ps before), hold +4.4 ps | +0.1 ps after repair (-63.9 ps before), hold -8.7 ps with 986 hold cells | tile-route-6, top-route-9 |
-| Global-route overflow | 0 | 0 | 0 | tile-route-6, top-route-9 |
-| Routing violations | 0 | 0 (30 min at 8 threads) | not routed in detail (previous top: 0 after seven iterations, top-route-6) | tile-route-6, top-route-9 |
-| Worst setup slack, routed | 0 | +0.3 ps (exchange output against 786 ps) | previous top: -30.4 ps on two scan inputs into tiles 6 and 7 | tile-signoff-10, top-signoff-3 |
-| Worst hold slack, routed | 0 | +2.0 ps | previous top: +1.1 ps by the tiles' views, -42.0 ps in flat timing at FF | tile-signoff-10, top-signoff-3, own-checks-7 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | previous top: FAIL, 25 checks pass; slack, electrical and IR open, levels open on the tile | tile-signoff-10, top-signoff-3 |
+| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.3 ps | +11.7 ps | tile-route-7, top-place-7 |
+| Worst setup slack, after the tree | 0 | +8.1 ps | +7.3 ps | tile-route-7, top-cts-9 |
+| Worst hold slack, after the tree | 0 | +2.6 ps, 1,315 hold cells | +2.0 ps, 7,558 hold cells (1,209 in top-cts-8) | tile-route-7, top-cts-9 |
+| Worst setup slack, global route | 0 | +7.2 ps after repair (-5.4 ps before), hold +4.4 ps | +2.8 ps after repair (-78.7 ps before), hold -26.5 ps with 1,023 hold buffers at the repair's cap | tile-route-7, top-route-10 |
+| Global-route overflow | 0 | 0 | 0 | tile-route-7, top-route-10 |
+| Routing violations | 0 | 0 (30 min at 8 threads) | not routed (24,659 after the first pass, stopped); previous top: 0 after seven iterations | tile-route-7, top-route-10, top-route-6 |
+| Worst setup slack, routed | 0 | +1.6 ps | previous top: -30.4 ps on two scan inputs into tiles 6 and 7 | tile-signoff-11, top-signoff-3 |
+| Worst hold slack, routed | 0 | +1.2 ps | previous top: +1.1 ps by the tiles' views, -42.0 ps in flat timing at FF | tile-signoff-11, top-signoff-3, own-checks-7 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | previous top: FAIL, 25 checks pass; slack, electrical and IR open | tile-signoff-11, top-signoff-3 |
 | Phi wrap, flat through the eight tiles | one cycle | | previous top: +112.3 ps west, +68.1 ps east at SS | own-checks-7 |
 | Skew over all core flops | at most 100 ps | | previous top: 120.9 ps at SS, 109.6 ps at FF (FAIL) | own-checks-7 |
-| Clock groups: top flops, each tile, all tiles, memory clock pins, tile clock pins | 80, 60, 80, 20 and 20 ps | each tile 45.4 ps at SS, 59.0 ps at FF | previous top: top flops 93.7 and 87.4 ps (FAIL), memory clock pins 47.5 and 31.8 ps (FAIL), all tiles 62.5 and 74.3 ps, tile clock pins 17.2 and 15.2 ps at SS and FF; exchanging tile pin pairs within their allowances (35.6 ps at SS, 31.0 ps at FF) | skew-groups-1 |
-| Tile views against flat timing | every tile pin within 10 ps | | 38 port groups beyond at SS, 31 at FF (FAIL); outputs within 8 ps | views-2 |
+| Clock groups: top flops, each tile, all tiles, memory clock pins, tile clock pins | 80, 60, 80, 20 and 20 ps | each tile 45.4 ps at SS, 59.0 ps at FF | previous top: top flops 93.7 and 87.4 ps (FAIL), memory clock pins 47.5 and 31.8 ps (FAIL), all tiles 62.5 and 74.3 ps, tile clock pins 17.2 and 15.2 ps at SS and FF | skew-groups-1 |
+| Tile views against flat timing | every tile pin within 10 ps | | previous top and views: 38 port groups beyond at SS, 31 at FF (FAIL) | views-2 |
 | Frame interval | at most 25.0 ns | | 24.995 ns | top-bench-4, top-signoff-2 |
 | Latency, first read to last frame word | at most 72 cycles | | 56 cycles | top-bench-4, top-signoff-2 |
-| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,374 | 46,245 | tile-signoff-10, top-signoff-2 |
+| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,374 | 46,245 | tile-signoff-11, top-signoff-2 |
 | Tile utilization, scan netlist on the floorplan | 62%, within 0.17 points for the outline's rounding | 61.89% (70.43% routed, not judged) | | own-checks-10 |
 | Hold-buffer area | under 8% | 5.48% | previous top: 9.93% (FAIL) | own-checks-10, own-checks-7 |
 | SLVT share | at most 35% | 18.44% | previous top: 13.54% | own-checks-10, own-checks-7 |
-| Bench | bit-exact frames in every run | pass | 10 of 10 runs | tile-signoff-10, top-bench-4 |
-| Coverage | 90% of lines and branches | pass | 99.4% of lines, 99.2% of branches | tile-signoff-10, top-signoff-2 |
-| Mutants | 26 of 30, 14 of 20 | pass | 30 of 30, 19 of 20 | tile-signoff-10, top-signoff-2 |
+| Bench | bit-exact frames in every run | pass | 10 of 10 runs | tile-signoff-11, top-bench-4 |
+| Coverage | 90% of lines and branches | pass | 99.4% of lines, 99.2% of branches | tile-signoff-11, top-signoff-2 |
+| Mutants | 26 of 30, 14 of 20 | pass | 30 of 30, 19 of 20 | tile-signoff-11, top-signoff-2 |
 
 Run own-checks-10 is `checks/metrics.sh tau_tile` on the tile of
-tile-route-6. Runs views-1 and views-2 hold the tile views to flat timing on
-the previous top (runs/tile_views.rst).
+tile-route-6, whose floorplan, placement and tree tile-route-7 repeats
+exactly (the same slack and 1,315 hold cells after the tree). Runs
+views-1 and views-2 hold the earlier tile views to flat timing on the
+previous top (runs/tile_views.rst). CI run ci-15 (commit 266fade) passed 10
+of 10 checks in 10 min 14 s, niced beside the top's placement.
 
 ## RTL freeze
 
@@ -142,8 +141,13 @@ report, a review or a failing test, named in its commit.
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made: the top has
-no passing sign-off run yet.
+The block is not signed off, and release 1.0 has not been made. The tile
+gives SIGNOFF PASS, but the top has no passing sign-off run, and no
+`make signoff` has yet run to its end on one commit. The figures of this
+README come from commit 7fab6ca (tile-signoff-11, top-cts-9, top-route-10)
+and, where marked, from the previous top. Later commits change the top's
+tree stage and its hold repair limit (1651acb, 0b66c4f), which no complete
+run has used yet.
 
 Closed:
 
@@ -154,84 +158,63 @@ Closed:
   tile of tile-route-5).
 - The RTL of both levels at full size, frozen at 39c6b0a. The bench passes
   all its runs, bit-exact against the model, with coverage above 99%.
-- The tile. Rebuilt by `make tile-final tile-views` on the re-derived
-  budgets (tile-route-6), it gives SIGNOFF PASS with 27 checks passing
-  (tile-signoff-10): setup +0.3 ps at SS, on an exchange output against its
-  786 ps budget, and hold +2.0 ps at FF. Its own checks pass: hold cells
-  5.48% of its cell area, SLVT 18.44%, utilization 61.89% on the floorplan,
-  scan shift through its 8 chains and four-state reset of its routed
-  netlist (own-checks-10). The sign-off command judged the tile by the command
-  alone, not inside `make signoff`.
-- The exchange, wrap and feedthrough budgets, re-derived from the routed
-  top's tile clock pins and flat timing in the specification (Clock skew
-  between the levels) and reviewed, with the review's findings and fixes in
-  the design review (Budgets between tiles, rows 17 to 24): exchange inputs
-  680 ps and -30 ps, exchange outputs 786 ps, wrap inputs 150 ps and
-  -37 ps, wrap outputs 704.5 ps and 100 ps.
-- The tile's Liberty views (flow/scripts/views.tcl): each output now carries
-  its earliest register launch beside its latest, and each input's checks
-  carry the tile's derates, so that the top times hold against the earliest
-  change (runs/tile_views.rst). `make check-views` holds every tile pin's
-  view timing to flat timing.
-- The project's own checks, each shown failing on a planted fault: reset
-  (on the outputs that the specification lists as control outputs), scan
-  shift through all 84 top chains and 8 tile chains, flat timing, skew, the
-  views against flat timing, hold-buffer share, SLVT share, the tile's
-  utilization on its floorplan (61.89%) and latency. Their misses stand in
-  signoff/pending under keys without a colon.
-- CI time. Run ci-14 (commit 6432f00) passed 10 of 10 checks in 15 min
-  18 s, niced beside the tile's routing and sign-off (ci-13: 24 min 48 s
-  beside the top's global route), against the aim of about 20 minutes. An
-  idle machine has not been measured.
-- `make handoff` writes the views of both levels for the chip's integration
-  and holds them to each other (`make handoff-fault` shows the check failing),
-  tested on copies of the earlier routed databases; it has not yet run on the
-  databases of a clean `make signoff`.
+- The tile. Rebuilt from an empty build folder (tile-route-7), it gives
+  SIGNOFF PASS with 27 checks inside `make signoff` at 7fab6ca
+  (tile-signoff-11): setup +1.6 ps at SS and hold +1.2 ps at FF, 2.97 mW.
+  Its own checks passed on the identical floorplan, placement and tree of
+  tile-route-6 (own-checks-10): hold cells 5.48% of its cell area, SLVT
+  18.44%, utilization 61.89% on the floorplan, scan shift through its 8
+  chains and four-state reset of its routed netlist.
+- The exchange, wrap and feedthrough budgets, re-derived in the
+  specification (Clock skew between the levels) and reviewed (design
+  review, Budgets between tiles, rows 17 to 24), on which the tile signs
+  off.
+- The tile's Liberty views (flow/scripts/views.tcl). Each output carries its
+  earliest register launch beside its latest. Each input with a setup or
+  hold check carries the tile's derates and a `max_transition` of 60 ps,
+  and its check is the worse of an ideal slew and 60 ps, so that the top's
+  repair and sign-off hold the slew at the tile pins and no slew under the
+  limit is timed optimistically. The wrap inputs, which have only the
+  feedthrough, keep the library's 320 ps (runs/clean_build.rst).
+- The tile's hand-off views (GDS, LEF, Liberty and SPEF of each corner,
+  netlists and SDC of both modes) were written from the routed tile of
+  tile-route-7 by the tile's part of `make handoff`, and
+  flow/check_handoff.py passed on them.
+- The project's own checks, each shown failing on a planted fault. Their
+  misses stand in signoff/pending under keys without a colon.
+- CI. Run ci-15 (commit 266fade) passed 10 of 10 checks in 10 min 14 s,
+  niced beside the top's placement.
 
 Open (signoff/pending lists each item with its figure):
 
-- The top. Its last complete sign-off (top-signoff-3, previous top) is
-  SIGNOFF FAIL with 25 checks passing: two scan inputs into tiles 6 and 7
-  miss setup by up to 30.4 ps, 10 pins exceed the 320 ps slew limit, the
-  static IR drop is 2.15% on VDD and 1.79% on VSS against 1.5%, and levels
-  was open on the tile. The rebuilt top (top-route-9) reached global route
-  only. Its hold repair there leaves one scan input of feeder 2 at -8.7 ps,
-  which repair could not mend, and the repair is now capped at 1.5% of the
-  instances in buffers because it went on adding one an iteration without
-  gain (top-route-7, top-route-8).
-- Slew at the tile pins. The tile's views give its inputs no
-  `max_transition`, so neither the top's repair nor sign-off limits the slew
-  at a tile pin: in the previous top the isolation coefficients reached the
-  tiles at up to 348 ps at SS (run slew-1, on the parasitics of
-  top-signoff-3), while their driver place2970, a BUFx2 that feeds three
-  tiles over about 170 um, read 263 ps in the flow's estimate, under its
-  320 ps limit, so repair_design changed nothing. ``scan_in[74]`` reached
-  tile 6 at 672 ps, which cost its setup. The same slews make the
-  views' scalar input checks differ from flat timing by up to 125 ps. A
-  trial with the inputs' checks as tables over the input slew and a
-  `max_transition` of 300 ps (views-3) mended the setup side but made some
-  hold optimistic, so it was not taken (runs/tile_views.rst). A
-  `max_transition` on the view's inputs, derived from the checks' slew
-  sensitivity (run slew-2), is the next step, and it needs the top rebuilt.
-- The tile views against flat timing (views-2): outputs agree within 8 ps,
-  but slow-driven inputs and the wrap feedthrough, whose arc has no input-slew
-  index, stay beyond 10 ps.
-- Skew over all core flops (120.9 ps at SS on the previous top; by clock
-  group the top's own flops and the memory clock pins miss their budgets of
-  the specification, Clock skew between the levels, run skew-groups-1), the top's
-  hold-buffer share (9.93%) and flat timing at FF (-42.0 ps into the
-  collectors) are figures of the previous top; the rebuilt top balances its
-  tree levels across the clock gates and has 1,209 hold cells after the
-  tree against 8,998 before, and is measured once routed.
-- The static IR drop of the previous top (2.15% on VDD, 1.79% on VSS,
-  against 1.5%). The rebuilt top has its M5 straps at 2.7 um, which the IR
-  study put at about 1.3% (runs/top_ir.rst).
-- The routed-database timing ECO is not a stage of either chain. The tile
-  signs off without one, and the rebuilt top has not been routed yet.
+- The top's routing and sign-off. The rebuilt top reached global route with
+  no overflow and setup +2.8 ps, but its hold repair stopped at its cap of
+  1.5% of the instances with real misses of up to 26.5 ps at FF
+  (top-route-10). Its detailed route left 24,659 violations after the first
+  pass and was stopped in the second. The last sign-off of a routed top
+  (top-signoff-3, previous top) is SIGNOFF FAIL on two scan inputs
+  (-30.4 ps), slew at 10 pins (373.5 ps against 320 ps) and static IR drop
+  (2.15% on VDD against 1.5%). At placement (top-place-7, estimated wires)
+  every tile input now lies within its 60 ps slew limit and every setup
+  path, the scan inputs among them, passes, and the denser M5 straps are in
+  the grid, but none of the three has been measured on a routed top.
+- Hold cells and skew of the top. The tree stage needed 7,558 hold cells
+  (top-cts-9). Most sit on the scan inputs of the feeders' entry registers,
+  where a chain steps between clock gates whose clocks differ by up to
+  60 ps, and on the tower inputs, whose hold counts from the early arrival of
+  the mean register against the late arrival of the word registers over an
+  insertion delay of about 320 ps at FF. Delaying the early gates
+  (cts-try-2) aligned them but removed only 154 hold cells. The scan order
+  across gates and a shorter insertion delay are the next steps. The skew,
+  hold-buffer share and flat timing figures are those of the previous top.
+- The tile views against flat timing (views-2, earlier views): the views
+  now take each input check at the worse end of the allowed slew, which
+  errs pessimistic by up to about 20 ps on a pin that the top drives fast,
+  so `make check-views` is expected to stay beyond its 10 ps tolerance. It
+  has not been run on the new views.
+- The top's hand-off views, `make pin-order` on the new databases and the
+  release, which wait for a routed top.
+- The top's timing ECO stage (`make top-eco`) has not run on a routed top.
 - One surviving mutant of the top and three of the tile, each shown to make
   no difference at the ports for any legal input by a random comparison, not
   a proof (runs/mutants_baseline.rst).
-
-The rebuilt tile's views differ from those that the rebuilt top was placed
-and routed with, so `make top-final` and `make signoff` rebuild the top from
-its scan stage.
