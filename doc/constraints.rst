@@ -549,9 +549,9 @@ completeness (constrained) and to a written reason for every exception
 CI runs the first three with ``--early`` on each level. They pass on the
 tile's synthesised and placed netlists from the flow, and on a synthesis of
 the top with the tiles as black boxes. The crossings check, run on a flat
-synthesis of the top, finds every functional crossing listed. No tile
-sign-off has been run with the exchange and wrap budgets of this document
-yet.
+synthesis of the top, finds every functional crossing listed. The tile
+rebuilt on the exchange and wrap budgets of this document gives SIGNOFF PASS
+with them (runs tile-signoff-10 and tile-signoff-11).
 
 The sign-off command does not compare the budgets of the two levels. The
 allowances between tile clock pins are checked by the own skew check, on the

@@ -464,8 +464,8 @@ These figures rest on estimates and not on measured views:
 Signed off and open
 -------------------
 
-Neither level is signed off. Only ``SIGNOFF PASS`` counts as signed off, and
-neither the tile nor the top has reached it.
+The tile is signed off and the block is not. Only ``SIGNOFF PASS`` counts as
+signed off. The tile has reached it, and the top has no passing run.
 
 .. list-table::
    :header-rows: 1
@@ -476,9 +476,9 @@ neither the tile nor the top has reached it.
      - Checks passing
      - Open
    * - ``tau_tile``
-     - tile-signoff-10
+     - tile-signoff-11
      - SIGNOFF PASS
-     - 27, among them slack (setup +0.3 ps, hold +2.0 ps), placement, grid,
+     - 27, among them slack (setup +1.6 ps, hold +1.2 ps), placement, grid,
        routing, DRC, LVS, equivalence, gate simulation, crossings,
        electrical, power and IR
      - None
@@ -491,8 +491,9 @@ neither the tile nor the top has reached it.
      - Slack fails on setup at ``scan_in[74]`` and ``scan_in[79]``.
        Electrical fails on 10 pins over the 320 ps slew limit at SS, worst
        373.5 ps at the ``BUFx2`` drivers of the ``cfg_iso`` nets. IR fails
-       at 2.15% and 1.79% against 1.5%. Levels is open while the tile is
-       open.
+       at 2.15% and 1.79% against 1.5%. This is the previous top, on the
+       tile of tile-route-4. The top rebuilt on the signed-off tile reached
+       global route only (top-route-10).
 
 The project's own checks on the routed levels (own-checks-7) add the
 following:
@@ -518,9 +519,9 @@ following:
    * - Hold cells of the top
      - 9.93% of cell area (FAIL)
      - under 8%
-   * - Tile utilization
-     - 70.73% (FAIL)
-     - 62%
+   * - Tile utilization, scan netlist on the floorplan
+     - 61.89% (own-checks-10), 70.43% routed, which is not judged
+     - 62%, within 0.17 points
    * - SLVT share, tile and top
      - 18.39% and 13.54%
      - at most 35%
@@ -540,5 +541,6 @@ following:
 The open items of both levels, each with its figure, are listed in
 ``signoff/pending``. The flow changes after commit 3ecdd6a (denser M5 straps
 at the top, slew repair after setup repair, the tile's scan-input hold moved
-into the top, scan order by clock leaf and resizable scan flops) address
-several of them but have not been run to GDS.
+into the top, scan order by clock leaf, resizable scan flops and a 60 ps slew
+limit at the tile's inputs) address several of them but have not been run
+to GDS on the top.

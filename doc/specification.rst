@@ -1202,21 +1202,24 @@ both sides (see Wrap budget).
    * - Side at SS
      - Budget
      - Taken in tile-signoff-6
-     - Margin
+     - Margin in tile-signoff-11
      - Port delay, 913 less the budget
    * - Send
      - 127 ps
      - 118.7 ps
-     - 8.3 ps
+     - 1.6 ps (``east_tower_out[1]``)
      - output maximum 786 ps
    * - Receive, hold cells included
      - 233 ps
      - 225.5 ps
-     - 7.5 ps
+     - more than 7.4 ps
      - input maximum 680 ps
 
-The margins are the figures of tile-signoff-6 against the new budgets. The
-routed tile has not been timed again with them.
+The tile of tile-signoff-6 was built under the earlier budgets, and its
+figures are set against the new ones. The tile rebuilt on the new budgets
+signs off with them (tile-signoff-10 and tile-signoff-11). Its send side
+keeps 1.6 ps, and no receive path is among the five worst setup paths of
+its report, the fifth of which has 7.4 ps.
 
 Between neighbours the channel is 6 um and holds no cells. It adds about
 4 ps at SS, which shows as the first receive cell of a neighbour path
