@@ -83,11 +83,11 @@ proc clock_taps {root} {
   return $taps
 }
 
-# Lay a chain of BUFx24 on the straight line from a tap to a point, the first buffer at the
-# tap, and return the chain's output net
-proc lay_chain {prefix net from_x from_y to_x to_y stages} {
+# Lay a chain of buffers (BUFx24 unless named) on the straight line from a tap to a point,
+# the first buffer at the tap, and return the chain's output net
+proc lay_chain {prefix net from_x from_y to_x to_y stages {cell BUFx24_ASAP7_75t_SL}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+  set master [[ord::get_db] findMaster $cell]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set driver [odb::dbInst_create $block $master ${prefix}_$stage]
     [$driver findITerm A] connect $net
@@ -275,7 +275,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "Ungated flops at %.1f ps, %d clock gates earlier by more than 5 ps" $ungated [llength $gates]]
-set gate_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 for {set pass 0} {$pass < 2} {incr pass} {
   set laid {}
   foreach gate $gates {
@@ -285,17 +284,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $feed
     set stages [expr {max(0, int(round(($ungated - $mean) / $stage_delay)))}]
-    set net $feed
     lassign [$inst getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set driver [odb::dbInst_create $block $gate_master ${prefix}_$stage]
-      [$driver findITerm A] connect $net
-      set net [odb::dbNet_create $block ${prefix}_${stage}_out]
-      $net setSigType CLOCK
-      [$driver findITerm Y] connect $net
-      $driver setLocation $x $y
-      $driver setPlacementStatus PLACED
-    }
+    set net [lay_chain $prefix $feed $x $y $x $y $stages BUFx4f_ASAP7_75t_SL]
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $net
     lappend laid [list $inst $feed $mean $stage_delay $stages]
