@@ -1452,6 +1452,17 @@ follows the table for each run that decided something, failed ones too.
      -
      - 10,650
      - clean_build.rst
+   * - ci-16
+     - b22245a, clean clone, empty HOME
+     - both
+     - CI: 10 of 10 checks pass in 10 min 46 s, niced beside the top's tree stage at 12 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_time.rst
 
 Records
 -------

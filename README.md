@@ -118,8 +118,8 @@ Run own-checks-10 is `checks/metrics.sh tau_tile` on the tile of
 tile-route-6, whose floorplan, placement and tree tile-route-7 repeats
 exactly (the same slack and 1,315 hold cells after the tree). Runs
 views-1 and views-2 hold the earlier tile views to flat timing on the
-previous top (runs/tile_views.rst). CI run ci-15 (commit 266fade) passed 10
-of 10 checks in 10 min 14 s, niced beside the top's placement.
+previous top (runs/tile_views.rst). CI runs ci-15 and ci-16 passed 10 of 10
+checks in about 11 minutes each.
 
 ## RTL freeze
 
@@ -182,8 +182,10 @@ Closed:
   flow/check_handoff.py passed on them.
 - The project's own checks, each shown failing on a planted fault. Their
   misses stand in signoff/pending under keys without a colon.
-- CI. Run ci-15 (commit 266fade) passed 10 of 10 checks in 10 min 14 s,
-  niced beside the top's placement.
+- CI. Runs ci-15 (commit 266fade) and ci-16 (commit b22245a) passed 10 of
+  10 checks in 10 min 14 s and 10 min 46 s, niced beside the top's placement
+  and tree stage. The later commits change only the top's tree stage and the
+  records, which CI does not run.
 
 Open (signoff/pending lists each item with its figure):
 
