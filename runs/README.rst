@@ -1463,6 +1463,28 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - ci_time.rst
+   * - top-cts-10
+     - 0b66c4f
+     - bisque_tf
+     - clock tree with the early clock gates delayed: the same as cts-try-2 (7,081 hold misses, worst -66.0 ps, 7,404 hold cells; tile pins within 1.1 ps of the wanted arrival)
+     - +4.4
+     - 0.0
+     - +0.2
+     -
+     -
+     - 10,650
+     - clean_build.rst
+   * - top-route-11
+     - 0b66c4f, make top-route, stopped when detailed routing began
+     - bisque_tf
+     - global route: no overflow; before repair -93.7 ps (TNS -318.6 ps), hold -48.9 ps; hold repair at the 3% cap (2,041 buffers, RSZ-0060) with TNS flat from about 1,600 buffers, worst hold -7.6 ps at FF after the last repairs on scan inputs of feeder 2; setup -6.8 ps at scan_in[76] into tile 7
+     - -6.8
+     - -6.8
+     - -7.6
+     - 0
+     -
+     - 10,804
+     - clean_build.rst
 
 Records
 -------

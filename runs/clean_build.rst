@@ -256,3 +256,47 @@ sign-off.
    * - Cell area after global route
      - 10,593 um2
      - 10,739 um2
+
+Global route with the aligned gates
+-----------------------------------
+
+With the gate delays in the tree stage (top-cts-10, the same as cts-try-2)
+and the hold repair's cap raised from 1.5% to 3% of the instances,
+``make top-route`` ran to global route (top-route-11) and was stopped when
+detailed routing began, because that route would have ended after the
+session's time. The repair's total fell fast up to about 750 buffers, where
+every miss was already within the 10 ps margin, and slowly after that:
+
+.. code-block:: text
+
+        670 |  0 |  753 | 0 | +0.1% | -8.567 | -22.854 | u_feeder_0/u_even.g_entry[0].stored[39]$_DFF_P_/SI
+       1730 |  0 | 1584 | 0 | +0.2% | -4.964 |  -6.436 | u_feeder_2/u_even.g_entry[3].stored[116]$_DFF_P_/SI
+      final |  0 | 2041 | 0 | +0.2% | -4.964 |  -6.436 | u_feeder_2/u_even.g_entry[3].stored[116]$_DFF_P_/SI
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The buffers after about 750 gained nothing at sign-off's margin of zero, so
+the cap of 3% costs about 1,300 hold cells on this tree. The setup repair
+and slew repair after the hold repair then left four scan inputs of feeders
+0 and 2 below zero again (worst -7.6 ps), and one scan input into tile 7 at
+-6.8 ps of setup, whose check in the view is taken at the 60 ps slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - top-route-10
+     - top-route-11
+   * - Setup before / after repair
+     - -78.7 / +2.8 ps
+     - -93.7 / -6.8 ps
+   * - Hold before / after repair
+     - -39.8 / -26.5 ps
+     - -48.9 / -7.6 ps
+   * - Hold cells, tree stage and global route
+     - 7,558 and 1,023
+     - 7,404 and 2,041
+   * - Cell area after global route
+     - 10,739 um2
+     - 10,804 um2
+
+Neither top was routed in detail, so neither has a sign-off run.
