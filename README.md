@@ -94,7 +94,7 @@ own-checks-7), marked "previous top". Both levels are on the RTL of 39c6b0a.
 | Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.3 ps | +11.7 ps | tile-route-7, top-place-7 |
 | Worst setup slack, after the tree | 0 | +8.1 ps | +7.3 ps | tile-route-7, top-cts-9 |
 | Worst hold slack, after the tree | 0 | +2.6 ps, 1,315 hold cells | +2.0 ps, 7,558 hold cells (1,209 in top-cts-8) | tile-route-7, top-cts-9 |
-| Worst setup slack, global route | 0 | +7.2 ps after repair (-5.4 ps before), hold +4.4 ps | +2.8 ps after repair (-78.7 ps before), hold -26.5 ps with 1,023 hold buffers at the repair's cap | tile-route-7, top-route-10 |
+| Worst setup slack, global route | 0 | +7.2 ps after repair (-5.4 ps before), hold +4.4 ps | +2.8 ps after repair (-78.7 ps before), hold -26.5 ps with 1,023 hold buffers at the repair's cap; with the aligned clock gates -6.8 ps and hold -7.6 ps with 2,041 (top-route-11) | tile-route-7, top-route-10, top-route-11 |
 | Global-route overflow | 0 | 0 | 0 | tile-route-7, top-route-10 |
 | Routing violations | 0 | 0 (30 min at 8 threads) | not routed (24,659 after the first pass, stopped); previous top: 0 after seven iterations | tile-route-7, top-route-10, top-route-6 |
 | Worst setup slack, routed | 0 | +1.6 ps | previous top: -30.4 ps on two scan inputs into tiles 6 and 7 | tile-signoff-11, top-signoff-3 |
@@ -145,9 +145,11 @@ The block is not signed off, and release 1.0 has not been made. The tile
 gives SIGNOFF PASS, but the top has no passing sign-off run, and no
 `make signoff` has yet run to its end on one commit. The figures of this
 README come from commit 7fab6ca (tile-signoff-11, top-cts-9, top-route-10)
-and, where marked, from the previous top. Later commits change the top's
-tree stage and its hold repair limit (1651acb, 0b66c4f), which no complete
-run has used yet.
+and, where marked, from the previous top. Later commits delay the early clock gates in the top's
+tree stage and raise its hold repair limit at global route (1651acb,
+0b66c4f). With them the top reached global route with setup -6.8 ps and hold
+-7.6 ps at FF (top-cts-10, top-route-11), and it has not been routed in
+detail.
 
 Closed:
 
@@ -193,7 +195,11 @@ Open (signoff/pending lists each item with its figure):
   no overflow and setup +2.8 ps, but its hold repair stopped at its cap of
   1.5% of the instances with real misses of up to 26.5 ps at FF
   (top-route-10). Its detailed route left 24,659 violations after the first
-  pass and was stopped in the second. The last sign-off of a routed top
+  pass and was stopped in the second. With the aligned clock gates and a cap
+  of 3% (top-route-11) global route ends at setup -6.8 ps (a scan input
+  into tile 7) and hold -7.6 ps (scan inputs of feeders 0 and 2), with
+  2,041 hold buffers, of which about 1,300 gained nothing at a margin of
+  zero. The last sign-off of a routed top
   (top-signoff-3, previous top) is SIGNOFF FAIL on two scan inputs
   (-30.4 ps), slew at 10 pins (373.5 ps against 320 ps) and static IR drop
   (2.15% on VDD against 1.5%). At placement (top-place-7, estimated wires)
