@@ -1506,5 +1506,8 @@ Records
 - tile_eco.rst: the timing ECO on the routed tile, its failed first tries and
   its result
 - ci_time.rst: where the time of CI goes, and the jobs of its parallel runs
+- clean_build.rst: the rebuild of both levels from an empty build folder, the
+  slew limit at the tile pins, the top's hold cells by clock gate, and the
+  trials of the top's tree
 - signoff.csv: the figures of the last recorded sign-off run of each level,
   written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``)
