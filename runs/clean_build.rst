@@ -227,10 +227,11 @@ below zero at FF:
 
 The cap was set after top-route-7 and top-route-8, whose repair stopped
 gaining after about 500 buffers. Here the total still fell when the cap was
-reached (-1,308.8 ps at 310 iterations). Detailed routing went on, because a
-second global route would have cost the session's sign-off of the top, and
-the swap-only ECO cannot mend hold, so this top is expected to miss hold at
-sign-off.
+reached (-1,308.8 ps at 310 iterations). Detailed routing went on at first,
+although the swap-only ECO cannot mend hold, so this top was expected to
+miss hold at sign-off. Its first pass left 24,659 violations after about
+40 minutes (18,384 in top-route-6), and the second was half done after
+28 minutes, so the route was stopped there to try a new tree instead.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +264,8 @@ Global route with the aligned gates
 With the gate delays in the tree stage (top-cts-10, the same as cts-try-2)
 and the hold repair's cap raised from 1.5% to 3% of the instances,
 ``make top-route`` ran to global route (top-route-11) and was stopped when
-detailed routing began, because that route would have ended after the
-session's time. The repair's total fell fast up to about 750 buffers, where
+detailed routing began, since the route of top-route-10 had shown it to
+take some hours. The repair's total fell fast up to about 750 buffers, where
 every miss was already within the 10 ps margin, and slowly after that:
 
 .. code-block:: text

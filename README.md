@@ -84,7 +84,8 @@ The tile's stages, built by `make tile-final tile-views`, match commit
 commit gave the tile SIGNOFF PASS (tile-signoff-11). The same `make signoff`
 built the top through its tree (top-cts-9) and global route (top-route-10),
 and was stopped 28 minutes into the second pass of the top's detailed route,
-because that route would have ended after the session's time. The top's
+which at that pace had some hours left to run, to try a new tree instead.
+The top's
 routed and signed-off figures therefore still come from the previous top of
 commit 3ecdd6a on the tile of tile-route-4 (top-route-6, top-signoff-3,
 own-checks-7), marked "previous top". Both levels are on the RTL of 39c6b0a.
