@@ -47,7 +47,7 @@ TOP_EARLY_ENV := $(TOP_ENV) BLOCK_VIEWS=views_early
 .PHONY: help macro-libs bumps pictures pictures-routed signoff tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-place-global \
   tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-early top-synth top-scan top-floorplan \
   top-macros top-pdn top-pins top-place-global top-place top-cts top-route top-eco top-final \
-  wrap-timing ci ci-flow ci-flow-fault check-floorplan synthesize top-views handoff check-handoff \
+  wrap-timing hold-cells ci ci-flow ci-flow-fault check-floorplan synthesize top-views handoff check-handoff \
   handoff-fault pin-order
 
 help:
@@ -66,6 +66,7 @@ help:
 	@echo "  wrap-timing     flat timing of both wrap directions on the placed levels"
 	@echo "  pictures        placement pictures of both levels for the documents"
 	@echo "  pictures-routed pictures of both routed levels for the documents"
+	@echo "  hold-cells      the top's hold cells by the pin each serves (HOLD_STAGE=cts or global_route)"
 	@echo "  top-views       Liberty and SPEF a corner and the abstract of the routed top"
 	@echo "  handoff         GDS, abstract, Liberty, SPEF, netlists and SDC of both routed levels, checked"
 	@echo "  pin-order       doc/pin_order.rst from the routed databases"
@@ -241,6 +242,12 @@ top-final: top-eco
 	$(STAGE) $(TOP)/final.odb "$(TOP)/eco.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
 	  $(TILE)/final.gds $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/final.tcl" \
 	  $(TOP_ENV) ROUTED=eco $(OPENROAD_TOP) $(SCRIPTS)/final.tcl
+
+# Count the top's hold cells by the pin that each one serves, at the tree stage or, with
+# HOLD_STAGE=global_route, after global route
+HOLD_STAGE ?= cts
+hold-cells:
+	$(TOP_ENV) HOLD_STAGE=$(HOLD_STAGE) $(OPENROAD) flow/hold_cells.tcl
 
 # Time the phi wrap flat through the eight placed tiles
 wrap-timing: top-place
