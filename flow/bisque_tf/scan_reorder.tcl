@@ -1,22 +1,51 @@
-# Scan chain order by clock leaf
+# Scan chain order by clock gate
 
-# Reorder each chain once the tree is built, so that a chain visits the registers of one
-# clock leaf together and moves from a leaf to one clocked no later. Stitched by place alone,
-# neighbouring registers of a chain sat on different branches, and their shift paths took
-# most of the hold cells. Grouped by leaf but visited by distance, the chains still hopped
-# from early to late leaves, and 5,500 of the 7,900 hold cells after the tree stood on the
-# feeders' scan inputs, between the gated branches of their row queues. Each chain keeps its
-# registers, its first and its last, and the new order is written to scan_chains_cts.txt.
-proc clock_leaf {inst} {
+# Reorder each chain once the tree is built, so that it visits the registers of one clock
+# gate together. A shift path between two gates shares no clock buffer below the trunk, so
+# the derates count over most of the insertion delay, and after the tree of top-cts-10 six
+# in ten such steps needed hold cells, against none of the 6,313 steps within a gate and 42
+# of the 4,232 between ungated registers. That tree's chains, grouped by clock leaf in runs of 48 registers, stepped between gates 5,420
+# times, and 3,309 of its 7,404 hold cells stood on scan inputs.
+#
+# Each chain is a strip along the feeder band that runs east from its first register and
+# back west to its last. Its middle registers keep the half of the stitched order that they
+# lie in, except that each gated group goes whole to the half that holds most of it. In each
+# half the groups are visited in the half's direction along x, the ungated registers in
+# groups of 15 um of x, and within a group the nearest register comes next. On the same
+# placement (trial cts-try-4) the chains stepped between gates 1,227 times over 58.8 mm,
+# against 5,420 times over 112 mm, and the tree stage took 5,389 hold cells, 1,244 of them on
+# scan inputs. Grouped whole along each chain, they stepped 1,078 times but jumped up to
+# 480 um, which took 880 buffers for slew (cts-try-3). Each chain keeps its registers, its
+# first and its last, and the new order is written to scan_chains_cts.txt.
+
+# The clock gate above a register: the first cell up its clock net that is not a buffer or
+# an inverter, or "root" when the walk ends at the port
+proc clock_gate {inst} {
+  global gate_of
   set net [[$inst findITerm CLK] getNet]
-  set driver [$net getFirstOutput]
-  return [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
-}
-
-# The clock arrival at a register at SS. The database keeps the netlist's escaped names,
-# which the timer takes as they are.
-proc clock_arrival {inst} {
-  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set path {}
+  while {1} {
+    if {[info exists gate_of($net)]} {
+      set gate $gate_of($net)
+      break
+    }
+    lappend path $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set gate root
+      break
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      set gate [$cell getName]
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  foreach net $path {
+    set gate_of($net) $gate
+  }
+  return $gate
 }
 
 proc nearest {x y items} {
@@ -45,8 +74,11 @@ foreach line [split [read $input] "\n"] {
 }
 close $input
 
+set bin [expr {15 * [$block getDbUnitsPerMicron]}]
 set moved 0
 set removed 0
+set steps 0
+set length 0
 set report [open $build/scan_chains_cts.txt w]
 dict for {chain names} $chains {
   set members [lmap name $names {$block findInst $name}]
@@ -55,24 +87,56 @@ dict for {chain names} $chains {
   }
   set first [lindex $members 0]
   set last [lindex $members end]
+  set middle [lrange $members 1 end-1]
+  set count [llength $middle]
 
-  # Take the middle registers in runs of 48 of the stitched order, which keeps the chain's
-  # course and its hops short, and within a run group them by clock leaf
+  # The half of each middle register, and the half that holds most of each gate's registers
+  set halves [dict create]
+  set votes [dict create]
+  set index 0
+  foreach inst $middle {
+    set half [expr {$index < $count / 2 ? 0 : 1}]
+    dict set halves $inst $half
+    dict incr votes "[clock_gate $inst] $half"
+    incr index
+  }
+
+  # Group the registers by half, gate and, for the ungated ones, 15 um of x
+  set groups [dict create]
+  foreach inst $middle {
+    set gate [clock_gate $inst]
+    lassign [$inst getLocation] x y
+    if {$gate eq "root"} {
+      set key [list [dict get $halves $inst] root [expr {$x / $bin}]]
+    } else {
+      set early [expr {[dict exists $votes "$gate 0"] ? [dict get $votes "$gate 0"] : 0}]
+      set late [expr {[dict exists $votes "$gate 1"] ? [dict get $votes "$gate 1"] : 0}]
+      set key [list [expr {$early >= $late ? 0 : 1}] $gate]
+    }
+    dict lappend groups $key [list $x $y $inst]
+  }
+
+  # Visit each half's groups in its direction along x, by their mean x, and within a group
+  # the nearest register next
   lassign [$first getLocation] x y
   set order [list $first]
-  set middle [lrange $members 1 end-1]
-  for {set start 0} {$start < [llength $middle]} {incr start 48} {
-    set groups [dict create]
-    foreach inst [lrange $middle $start [expr {$start + 47}]] {
-      lassign [$inst getLocation] item_x item_y
-      dict lappend groups [clock_leaf $inst] [list $item_x $item_y $inst]
+  foreach half {0 1} {
+    set span [lrange $middle [expr {$half ? $count / 2 : 0}] [expr {$half ? $count - 1 : $count / 2 - 1}]]
+    set from_x [lindex [[lindex $span 0] getLocation] 0]
+    set to_x [lindex [[lindex $span end] getLocation] 0]
+    set direction [expr {$to_x >= $from_x ? 1 : -1}]
+    set pending {}
+    dict for {key items} $groups {
+      if {[lindex $key 0] != $half} {
+        continue
+      }
+      set sum 0.0
+      foreach item $items {
+        set sum [expr {$sum + [lindex $item 0]}]
+      }
+      lappend pending [list [expr {$direction * $sum / [llength $items]}] $items]
     }
-
-    # Visit the groups from the latest clock to the earliest, so that a shift path is
-    # launched no earlier than it is captured, and within a group the nearest register first
-    set pending [lmap items [dict values $groups] {
-      list [clock_arrival [lindex $items 0 2]] $items}]
-    foreach entry [lsort -real -decreasing -index 0 $pending] {
+    foreach entry [lsort -real -index 0 $pending] {
       set items [lindex $entry 1]
       while {[llength $items]} {
         set pick [nearest $x $y $items]
@@ -83,14 +147,27 @@ dict for {chain names} $chains {
     }
   }
   lappend order $last
+  if {[llength $order] != [llength $members]} {
+    fail "chain $chain lost registers in its new order"
+  }
 
-  # Join each register's scan input to the previous register's output
+  # Join each register's scan input to the previous register's output, and count the steps
+  # between gates and the length of the chain
   puts $report "chain $chain length [llength $order]"
   foreach inst $order {
     puts $report "  [$inst getName]"
   }
   set previous [[$first findITerm QN] getNet]
+  set previous_gate [clock_gate $first]
+  lassign [$first getLocation] x y
   foreach inst [lrange $order 1 end] {
+    if {[clock_gate $inst] ne $previous_gate} {
+      incr steps
+    }
+    set previous_gate [clock_gate $inst]
+    lassign [$inst getLocation] next_x next_y
+    incr length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    lassign [list $next_x $next_y] x y
     set pin [$inst findITerm SI]
     set old [$pin getNet]
     if {$old ne $previous} {
@@ -121,4 +198,4 @@ while {$again} {
     }
   }
 }
-puts "Reordered [dict size $chains] chains by clock leaf: $moved scan inputs moved, $removed idle buffers removed"
+puts [format "Reordered %d chains by clock gate: %d scan inputs moved, %d steps between gates, %.0f um from register to register, %d idle buffers removed" [dict size $chains] $moved $steps [expr {double($length) / [$block getDbUnitsPerMicron]}] $removed]
