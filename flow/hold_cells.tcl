@@ -5,8 +5,9 @@
 # and counts it under a class of that pin. For each scan input with hold cells, the launching
 # register is found back through them, and the step is called one within a gate or between
 # gates by the clock gate above each register (the first cell up its clock net that is not
-# a buffer or an inverter). Writes build/bisque_tf/hold_cells_STAGE.txt, and the count at each
-# pin to hold_cells_STAGE_pins.txt.
+# a buffer or an inverter). It also counts every step of the chains in scan_chains_cts.txt by
+# the gates of its two registers, and their length. Writes build/bisque_tf/hold_cells_STAGE.txt,
+# and the count at each pin to hold_cells_STAGE_pins.txt.
 
 source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
@@ -148,6 +149,57 @@ dict for {class pins} $ends {
   }
 }
 
+# Every step of the chains in their order after the tree, by the gates of its two registers,
+# with the steps whose scan input has hold cells, and the chains' length from register to
+# register
+set with_hold [dict create]
+dict for {class pins} $ends {
+  dict for {name end} $pins {
+    if {[lindex $end 1] eq "SI"} {
+      dict set with_hold [[lindex $end 0] getName] 1
+    }
+  }
+}
+set kinds [dict create]
+set length 0.0
+set longest 0.0
+set previous ""
+set input [open $build/scan_chains_cts.txt]
+foreach line [split [read $input] "\n"] {
+  if {[string match chain* $line] || [string trim $line] eq ""} {
+    set previous ""
+    continue
+  }
+  set inst [$block findInst [string trim $line]]
+  if {$inst eq "NULL"} {
+    fail "$build/scan_chains_cts.txt names [string trim $line], which is not in the database"
+  }
+  if {$previous ne ""} {
+    set from [clock_gate $previous]
+    set to [clock_gate $inst]
+    if {$from eq $to} {
+      set kind [expr {$from eq "root" ? "between two ungated registers" : "within one clock gate"}]
+    } elseif {$from eq "root"} {
+      set kind "from an ungated register into a gate"
+    } elseif {$to eq "root"} {
+      set kind "from a gate to an ungated register"
+    } else {
+      set kind "from one gate into another"
+    }
+    dict incr kinds "$kind steps"
+    if {[dict exists $with_hold [$inst getName]]} {
+      dict incr kinds "$kind with_hold"
+    }
+    lassign [$previous getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set hop [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / [$block getDbUnitsPerMicron]}]
+    set length [expr {$length + $hop}]
+    set longest [expr {max($longest, $hop)}]
+  }
+  set previous $inst
+}
+close $input
+
 set report [open $build/hold_cells_$stage.txt w]
 puts $report "Hold cells of $design at $stage, by the pin that each one serves"
 set total 0
@@ -159,6 +211,14 @@ puts $report [format "%-50s %6d cells of %d named hold*" total $total $named]
 dict for {kind count} $steps {
   puts $report [format "scan inputs with hold cells, launched from %-10s %6d" $kind $count]
 }
+foreach kind {"within one clock gate" "between two ungated registers" \
+    "from an ungated register into a gate" "from a gate to an ungated register" \
+    "from one gate into another"} {
+  set steps_of [expr {[dict exists $kinds "$kind steps"] ? [dict get $kinds "$kind steps"] : 0}]
+  set held [expr {[dict exists $kinds "$kind with_hold"] ? [dict get $kinds "$kind with_hold"] : 0}]
+  puts $report [format "chain steps %-40s %6d, %6d with hold cells" $kind $steps_of $held]
+}
+puts $report [format "chains %.0f um from register to register, longest step %.1f um" $length $longest]
 close $report
 set pins [open $build/hold_cells_${stage}_pins.txt w]
 dict for {class names} $ends {

@@ -1485,6 +1485,28 @@ follows the table for each run that decided something, failed ones too.
      -
      - 10,804
      - clean_build.rst
+   * - cts-try-3
+     - 90e7ef8 with a trial scan order that was not committed (all of a chain's middle registers by gate, latest gate first), scratch copy of top-place-7 at 3 threads
+     - bisque_tf
+     - clock tree: 1,078 steps between gates, chains 157.8 mm with steps up to 479.8 um, 880 slew buffers in 361 nets; 4,586 hold misses took 4,917 hold cells (4.71% of cell area); not routed
+     - +4.6
+     - 0.0
+     - +1.0
+     -
+     -
+     - 10,649
+     - top_hold_cells.rst
+   * - cts-try-4
+     - d45d6c4, scratch copy of top-place-7 at 3 threads
+     - bisque_tf
+     - clock tree with each chain ordered by gate out and back along its strip: 1,227 steps between gates, chains 59.1 mm, 9 slew buffers; 5,172 hold misses took 5,389 hold cells (5.27% of cell area, 7.10% in top-cts-10)
+     - +4.5
+     - 0.0
+     - +1.5
+     -
+     -
+     - 10,443
+     - top_hold_cells.rst
 
 Records
 -------
@@ -1511,3 +1533,6 @@ Records
   trials of the top's tree
 - signoff.csv: the figures of the last recorded sign-off run of each level,
   written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``)
+
+- top_hold_cells.rst: where the top's hold cells stand, by the pin each
+  serves and by scan step, and the scan order by clock gate (cts-try-3, cts-try-4)

@@ -12,7 +12,7 @@
 # lie in, except that each gated group goes whole to the half that holds most of it. In each
 # half the groups are visited in the half's direction along x, the ungated registers in
 # groups of 15 um of x, and within a group the nearest register comes next. On the same
-# placement (trial cts-try-4) the chains stepped between gates 1,227 times over 58.8 mm,
+# placement (trial cts-try-4) the chains stepped between gates 1,227 times over 59 mm,
 # against 5,420 times over 112 mm, and the tree stage took 5,389 hold cells, 1,244 of them on
 # scan inputs. Grouped whole along each chain, they stepped 1,078 times but jumped up to
 # 480 um, which took 880 buffers for slew (cts-try-3). Each chain keeps its registers, its
