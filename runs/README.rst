@@ -1533,6 +1533,6 @@ Records
   trials of the top's tree
 - signoff.csv: the figures of the last recorded sign-off run of each level,
   written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``)
-
 - top_hold_cells.rst: where the top's hold cells stand, by the pin each
-  serves and by scan step, and the scan order by clock gate (cts-try-3, cts-try-4)
+  serves and by scan step, and the scan order by clock gate (cts-try-3,
+  cts-try-4)
