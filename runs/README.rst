@@ -1507,6 +1507,17 @@ follows the table for each run that decided something, failed ones too.
      -
      - 10,443
      - top_hold_cells.rst
+   * - route-try-4
+     - d45d6c4, scratch copy of cts-try-4 at 3 threads
+     - bisque_tf
+     - global route with repair, no overflow: setup -150.9 ps before repair and -3.8 ps after (scan_in[75] to u_tile_6/scan_in[7], one endpoint); hold -28.5 ps before, +7.8 ps after with 1,799 hold buffers, the repair ending at its 10 ps margin; hold cells 7,188 in all, 6.44% of cell area (9,445 and 8.37% in top-route-11); not routed in detail
+     - -3.8
+     - -3.8
+     - +7.8
+     - 0
+     -
+     - 10,577
+     - top_hold_cells.rst
 
 Records
 -------

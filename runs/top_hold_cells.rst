@@ -144,9 +144,69 @@ takes the gates of a column by their place along x, not by their clock
 arrival, and eight in ten of its steps from one gate into another need hold
 cells, against 44% in cts-try-3, which took the later gate first: ordering
 the gates of each column from the latest to the earliest arrival is the
-next step for these 700 cells. It has not been routed in detail; its global
-route is recorded below when it ends.
+next step for these 700 cells. It has not been routed in detail.
+
+Global route of cts-try-4
+-------------------------
+
+The global route stage of the flow (flow/scripts/route.tcl) on the database
+of cts-try-4, at 3 threads (route-try-4), beside top-route-11, which
+started from the tree of top-cts-10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - top-route-11
+     - route-try-4
+   * - Overflow
+     - 0
+     - 0
+   * - Routed demand (GRT-0096)
+     - 982,488
+     - 880,845
+   * - Setup before / after repair
+     - -93.7 / -6.8 ps
+     - -150.9 / -3.8 ps
+   * - Hold before / after repair
+     - -48.9 / -7.6 ps
+     - -28.5 / +7.8 ps
+   * - Hold buffers added, and how the repair ended
+     - 2,041, at its cap of 3% (RSZ-0060), stalled from about 750
+     - 1,799, every endpoint at its 10 ps margin
+   * - Hold cells in all, share of cell area
+     - 9,445, 8.37%
+     - 7,188, 6.44%
+   * - Of them on scan inputs
+     - 4,306
+     - 2,035
+   * - Cells, cell area
+     - 60,699, 10,804.2 um2
+     - 58,416, 10,576.6 um2
+
+The one setup miss left after repair is a scan input into tile 6
+(scan_in[75] to u_tile_6/scan_in[7], -3.8 ps), the class of the scan inputs
+that run 400 um from the west edge into the east tiles.
+
+``make hold-cells HOLD_STAGE=global_route`` on route-try-4:
+
+.. code-block:: text
+
+   data input, feeder register of a tower input         2520 cells   1379 pins
+   scan input, feeder entry register                    1081 cells   1042 pins
+   data input, other feeder register                    1611 cells   1294 pins
+   scan input, other feeder register                     645 cells    603 pins
+   data input, collector register                        870 cells    775 pins
+   tile input                                              6 cells      6 pins
+   data input, other register                            136 cells    132 pins
+   scan input, other register                            309 cells    306 pins
+   memory input                                           10 cells     10 pins
+   total                                                7188 cells of 7188 named hold*
+   chain steps within one clock gate                     10426,    376 with hold cells
+   chain steps between two ungated registers              4312,    484 with hold cells
+   chain steps from an ungated register into a gate        176,    144 with hold cells
+   chain steps from a gate to an ungated register          174,    139 with hold cells
+   chain steps from one gate into another                  877,    789 with hold cells
 
 At global route, top-route-11 (top-cts-10's tree) carried 9,445 hold cells,
-8.37% of its cell area, 4,306 of them on scan inputs (4,096 launched from
-another gate).
+4,306 of them on scan inputs (4,096 launched from another gate).
