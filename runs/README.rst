@@ -1518,6 +1518,17 @@ follows the table for each run that decided something, failed ones too.
      -
      - 10,577
      - top_hold_cells.rst
+   * - cts-try-5
+     - d45d6c4 with a trial change that was not committed (chains ordered after the gate delays are laid, and the groups of each 30 um column from the latest clock arrival to the earliest), scratch copy of top-place-7 at 3 threads
+     - bisque_tf
+     - clock tree: 1,218 steps between gates, chains 64.2 mm; 5,019 hold misses took 5,316 hold cells (5.20% of cell area, 5.27% in cts-try-4); three in four steps from one gate into another still need hold cells, so the order was not taken
+     - +4.6
+     - 0.0
+     - +0.6
+     -
+     -
+     - 10,435
+     - top_hold_cells.rst
 
 Records
 -------

@@ -143,8 +143,13 @@ top-cts-10's, and is the top's tree stage from commit d45d6c4 on. Its order
 takes the gates of a column by their place along x, not by their clock
 arrival, and eight in ten of its steps from one gate into another need hold
 cells, against 44% in cts-try-3, which took the later gate first: ordering
-the gates of each column from the latest to the earliest arrival is the
-next step for these 700 cells. It has not been routed in detail.
+the gates of each column from the latest to the earliest arrival was tried
+next (cts-try-5: the chains ordered after the gates' delays are laid, and
+the groups of each 30 um column from the latest mean arrival at SS to the
+earliest). It took 5,316 hold cells (5.20% of cell area), and 666 of its 884
+steps from one gate into another still needed them: once the gates are
+aligned, their order by arrival gains little, and the chains grew to
+64.2 mm. The order of cts-try-4 stays. It has not been routed in detail.
 
 Global route of cts-try-4
 -------------------------
