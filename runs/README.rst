@@ -1529,6 +1529,17 @@ follows the table for each run that decided something, failed ones too.
      -
      - 10,435
      - top_hold_cells.rst
+   * - top-route-12
+     - 0b66c4f, the detailed-route stage of make top-route on the global route of top-route-11 (the stage's command run directly, since 2285fa9 changed the tree script's text only)
+     - bisque_tf
+     - detailed route to 0 violations in six iterations (24,413 after the first, 3,595, 2,445, 110, 6, 0), 2 h 33 min at 12 threads (2 h 41 min with pin access); then make top-eco (no SLVT swap needed) and make top-final: the final stage's own extraction reads setup +33.0 ps at SS and hold -16.2 ps at FF (u_feeder_4/read_row[44] to u_feeder_6/row_data[53]/SI; scan_in[38] into tile 2 at -13.9 ps), which the swap-only ECO does not mend
+     - +33.0
+     - 0.0
+     - -16.2
+     - 0
+     - 0
+     - 10,804
+     - clean_build.rst
 
 Records
 -------
