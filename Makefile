@@ -235,7 +235,8 @@ top-route: top-cts
 # routed, and a top hold miss is reported but not mended (that needs a new detailed route).
 top-eco: top-route
 	$(STAGE) $(TOP)/eco.odb "$(TOP)/route.odb constraints/bisque_tf/func.sdc $(TILE_VIEWS) \
-	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/eco.tcl flow/bisque_tf/routing.tcl" \
+	  $(SCRIPTS)/common.tcl $(SCRIPTS)/backend.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_apply.tcl \
+	  flow/bisque_tf/routing.tcl" \
 	  $(TOP_ENV) ECO_REROUTE=0 $(OPENROAD_TOP) $(SCRIPTS)/eco.tcl
 
 top-final: top-eco

@@ -51,6 +51,7 @@ report_slacks "Before the ECO"
 # that it estimates from no longer match the nets that antenna repair and detailed routing
 # changed, so the ECO makes its own edits.
 set swapped 0
+set swaps {}
 for {set round 1} {$round <= 5} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
     -group_path_count 200 -endpoint_path_count 1]
@@ -72,6 +73,7 @@ for {set round 1} {$round <= 5} {incr round} {
       set twin [[ord::get_db] findMaster ${stem}SL]
       if {$twin ne "NULL"} {
         $inst swapMaster $twin
+        lappend swaps [list [$inst getName] [$twin getName]]
         incr swapped
       }
     }
@@ -122,6 +124,7 @@ foreach inst [$block getInsts] {
       }
       if {$twin ne "NULL"} {
         $cell swapMaster $twin
+        lappend swaps [list [$cell getName] [$twin getName]]
         incr slew_swaps
         puts [format "ECO: %s to SLVT for %.1f ps at %s" [$cell getName] $slew [get_full_name $pin]]
       }
@@ -130,10 +133,19 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $slew_swaps drivers of block inputs swapped to SLVT"
 
-# Keep the wires where the level's ECO makes no new cells: the swaps change no footprint
+# Keep the wires where the level's ECO makes no new cells: the swaps change no footprint.
+# The extraction above took the router's patch shapes out of the database in memory, which
+# written out broke the deck's corner spacing and via enclosure rules thousands of times
+# on the top (top-signoff-4), so the swaps go onto a fresh read of the routed database in a
+# session of their own (flow/scripts/eco_apply.tcl).
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 1}]
 if {!$reroute} {
-  write_db $build/eco.odb
+  set output [open $build/eco_swaps.txt w]
+  foreach swap $swaps {
+    puts $output $swap
+  }
+  close $output
+  puts [exec openroad -no_splash -exit -threads 1 flow/scripts/eco_apply.tcl 2>@1]
   report_slacks "After the ECO, on the same parasitics"
   puts [exec cat $report]
   exit
