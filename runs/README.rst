@@ -1540,6 +1540,39 @@ follows the table for each run that decided something, failed ones too.
      - 0
      - 10,804
      - clean_build.rst
+   * - top-signoff-4
+     - 0b66c4f, data of top-route-12 (its final database written by the ECO stage after extraction), signoff run --record
+     - bisque_tf
+     - SIGNOFF FAIL, 22 checks pass; slack fails on hold only (61 of 35,434 endpoints at FF, worst -16.2 ps, u_feeder_4/read_row[44] to u_feeder_6/row_data[53]/SI; setup +35.5 ps passes, so the pending setup row covers nothing); routing (Corner_Spacing on M2 to M6, 5,923 markers, and end-of-line rules) and drc (V1.M2.EN.2 33,421, M3.S.6 2,915, M2.S.6 410 and three more rules on 210 of 1,050 windows) and lvs (9 wires missing from the GDS) fail on a database that had lost the router's patch shapes; clocks: one clock pin at 72.4 ps of slew at TT (u_feeder_1/u_odd.error_words); open: electrical (11 pins over 320 ps at SS, worst 359.2 ps) and IR (VDD 1.89%, VSS passes); 65.60 mW; 74 minutes at 12 jobs
+     - +35.5
+     - 0.0
+     - -16.2
+     -
+     - fail
+     - 10,806
+     - clean_build.rst
+   * - own-checks-11
+     - 0b66c4f, make own-checks CHECK_STAGE=final on tile-route-7 and top-route-12
+     - both
+     - reset and scan shift pass at both levels (84 top chains, 21,504 bits); flat timing fails on hold: -23.9 ps at FF in the functional mode (TNS -301.5 ps, registers -16.2 ps), -4.2 ps at SS, -14.5 ps at FF in shift mode; the wraps meet setup at SS (+179.4 ps west, +172.7 ps east) and every exchange path meets hold at FF (+66.2 ps at least); skew over all core flops 110.9 ps at SS (fails) and 75.8 ps at FF, top flops 94.0 and 62.2 ps, memory clock pins 38.3 and 28.2 ps, tile clock pins 9.3 and 8.9 ps; views beyond 10 ps on most port groups; hold cells 8.37% of the top's cell area (fails); tile metrics and latency (56 cycles) pass
+     -
+     -
+     - -23.9
+     -
+     -
+     -
+     - clean_build.rst
+   * - eco-try-1
+     - 58ca28d with a trial ECO_REROUTE=nets mode that was not committed (only the new cells' nets rerouted), scratch copy of top-route-12 at 4 threads
+     - bisque_tf
+     - 158 delay cells on 306 nets placed; stopped during the detailed route's pin access, once the trial was seen to keep every other net's wires from a database whose patch shapes its own extraction had dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean_build.rst
 
 Records
 -------

@@ -301,3 +301,111 @@ and slew repair after the hold repair then left four scan inputs of feeders
      - 10,804 um2
 
 Neither top was routed in detail, so neither has a sign-off run.
+
+Detailed route and sign-off of the top with aligned clock gates
+---------------------------------------------------------------
+
+The detailed-route stage of ``make top-route`` ran on the global route of
+top-route-11 (top-route-12). Its command was run directly: commit 2285fa9,
+after top-cts-10 was built, rewrote the tree script's chain procedure
+without changing what it lays, so the stamp of the tree stage no longer
+matched and ``make`` would have built the tree again. The ECO, final stage,
+sign-off and own checks then ran from a checkout of 0b66c4f, whose files
+match the stamps.
+
+The router took six iterations and 2 h 33 min at 12 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24413.   (iteration 0, 43 min 53 s)
+   [INFO DRT-0199]   Number of violations = 3595.    (iteration 1, 50 min 47 s)
+   [INFO DRT-0199]   Number of violations = 2445.    (iteration 2, 32 min 56 s)
+   [INFO DRT-0199]   Number of violations = 110.     (iteration 3, 19 min 52 s)
+   [INFO DRT-0199]   Number of violations = 6.       (iteration 4, 5 min 0 s)
+   [INFO DRT-0199]   Number of violations = 0.
+
+Setup improved by about 40 ps from the global-route estimate (+33.0 ps by
+the ECO stage's extraction), and hold at FF fell from -7.6 ps to -16.2 ps.
+The swap-only ECO found nothing to swap and cannot mend hold.
+
+Sign-off (top-signoff-4) gave SIGNOFF FAIL with 22 checks passing:
+
+.. code-block:: text
+
+   FAIL  slack        fail hold/func/FF: -0.016195 ns (at least 0), u_feeder_4/read_row[44]$_DFF_P_/QN
+                      to u_feeder_6/row_data[53]$_DFF_P_/SI; 61 of 35434 endpoints miss, by 0.2032 ns in all
+                      fail pending/setup/*: nothing fails under the pending row bisque_tf:slack:setup/*
+   FAIL  routing      fail rules/Corner_Spacing/M3: 4072 ...
+   FAIL  drc          fail rule/V1.M2.EN.2: 33421 of 'enclosure of V1 by M2 on one side : 5nm' ...
+                      fail rule/M3.S.6: 2915 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   FAIL  lvs          fail gds/wires: 9 wires, vias or pins of the database are missing from the GDS
+   FAIL  clocks       fail slew/func/TT: 72.39 ps (at most 60), u_feeder_1/u_odd.error_words$_SDFF_PN0_/CLK
+   OPEN  electrical   fail slew/func/SS: 11 pins over; worst _24839_/B 0.3592 ns (at most 0.32)
+   OPEN  ir           fail drop/VDD: 1.8876 % (at most 1.5), 13.2 mV at macro_clock_feed_10_0 (469.854, 60.75)
+
+The routed tile of the same sign-off version breaks none of the rules under
+routing and drc, and the markers lie evenly over the feeder band, at
+ordinary cells, not under the supply straps. The cause is the ECO stage:
+flow/scripts/eco.tcl extracted the routed database to time it and then, in
+its swap-only mode, wrote the database from the same session. The
+extraction takes the router's patch shapes out of the database in memory
+(the sign-off command's own notes on routing say so), and the final stage
+and its GDS inherited a database without them. The tile's final stage
+writes its database before its extraction and keeps them. From commit
+8810214 the ECO writes its swaps to a list and applies them to a fresh read
+of the routed database in a session of its own (flow/scripts/eco_apply.tcl).
+
+The hold misses (61 at FF) are of the classes that the hold cells serve
+(runs/top_hold_cells.rst): read_row to row_data through one inverter across
+the read gate and the ungated tree, scan steps between gates, and the scan
+inputs into the tiles (scan_in[38] to u_tile_2/scan_in[2] at -13.9 ps).
+The slew misses at SS are on long scan steps from SDFHx1 outputs
+(u_feeder_4/u_odd.word[62]/SI at 335.3 ps) and on a few logic nets of the
+APB core (_24839_/B at 359.2 ps). The IR drop of VDD fell from 2.15% to
+1.89% with the denser M5 straps, and VSS now passes.
+
+The own checks on the same routed levels (own-checks-11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Verdict
+   * - Four-state reset, RTL and both netlists
+     - every sampled output known after reset
+     - pass
+   * - Scan shift, both levels
+     - 8 tile chains, 84 top chains (21,504 bits) through their exact lengths
+     - pass
+   * - Flat timing, functional mode
+     - setup +34.0 ps at SS; hold -4.2 ps at SS and -23.9 ps at FF (TNS -301.5 ps)
+     - fail
+   * - Flat timing, shift mode
+     - hold -14.5 ps at FF
+     - fail
+   * - Wraps, flat at SS
+     - setup +179.4 ps west, +172.7 ps east
+     - pass
+   * - Exchange paths, flat at FF
+     - hold +66.2 ps at least
+     - pass
+   * - Skew over all 51,003 core clock pins
+     - 110.9 ps at SS, 75.8 ps at FF (at most 100)
+     - fail at SS
+   * - Top flops; memory clock pins; tile clock pins
+     - 94.0 and 62.2 ps; 38.3 and 28.2 ps; 9.3 and 8.9 ps at SS and FF
+     - top flops fail at SS, memory pins fail
+   * - Tile views against flat timing
+     - most port groups beyond 10 ps (cfg_iso hold up to 73.2 ps pessimistic, tower and wrap inputs up to 60.9 ps optimistic on setup)
+     - fail
+   * - Hold cells of the top
+     - 9,445 cells, 8.37% of its cell area
+     - fail
+   * - Tile metrics, latency
+     - hold cells 5.48%, SLVT 18.44%, utilization 61.89% on the floorplan; 56 cycles
+     - pass
+
+The wrap and exchange figures are the condition on which review row 16
+closes: both wraps meet setup at SS and every exchange path meets hold at
+FF on the routed top with the routed tile.
