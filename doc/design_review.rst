@@ -193,10 +193,14 @@ fixed plan. The last column names the test or run that covers the case, with
        pin at one arrival before routing (runs, Clock tree of the top), but
        the 15 ps between neighbouring tile pins is not yet shown on the
        routed top, and flat timing has not been run with this tile. The
-       case is open (runs, Exchange hold of the routed tile). Skew script
+       case was open (runs, Exchange hold of the routed tile). Skew script
        and hold-buffer area check as in row 11 and 12. Against -30 ps the
        inputs of tile-signoff-5 would hold by 0.9 ps, which has not been
-       timed (rows 17 and 23).
+       timed (rows 17 and 23). Closed on the routed top of top-route-12
+       with the routed tile of tile-route-7, whose tile clock pins lie
+       within 9.3 ps of each other: flat timing meets both wraps at SS
+       (+179.4 ps west, +172.7 ps east) and every exchange path's hold at
+       FF, by +66.2 ps at least (run own-checks-11).
 
 
 Budgets between tiles
