@@ -11,11 +11,11 @@ function, ports and registers are given in Bisque-TF specification and
 Bisque-TF interface.
 
 The figures in this guide name the run that made them, as listed in Bisque-TF
-runs. The latest routed block is the top of commit 3ecdd6a, routed in run
-top-route-6, signed off in top-signoff-3 and checked in own-checks-7, on the
-tile of run tile-route-4. The tile has since been rebuilt on the re-derived
-exchange budgets and signed off (tile-route-6, tile-signoff-10), and the top
-rebuilt on it will move the clock arrivals, power and IR drop given here.
+runs. The latest routed block is the top of commit 0b66c4f, routed in run
+top-route-12, signed off in top-signoff-5 and checked in own-checks-11, on the
+tile of run tile-route-7 (signed off in tile-signoff-11). The pin positions
+and the clock arrival at TT come from the previous top of commit 3ecdd6a
+(top-route-6, top-signoff-3), as marked.
 
 The flow writes the block's GDS (``make top-final``). An abstract and Liberty
 views of ``bisque_tf`` for the chip's flow are not yet written.
@@ -176,10 +176,10 @@ chip's grid is not in these figures.
      - Limit
      - Run
    * - ``bisque_tf``, from the bumps
-     - 2.15% (15.1 mV at ``clkbuf_4_3__f_clk_regs``, 210.8, 40.2 um)
-     - 1.79% (12.5 mV at ``clkbuf_4_6__f_u_lane_1.pipe_clk``, 466.9, 47.0 um)
+     - 1.89% (13.2 mV at ``macro_clock_feed_10_0``, 469.9, 60.8 um)
+     - pass
      - 1.5%
-     - top-signoff-3
+     - top-signoff-4
    * - ``tau_tile``, from its M6 pins
      - pass
      - pass
@@ -187,13 +187,9 @@ chip's grid is not in these figures.
      - tile-signoff-10
 
 The top's drop misses its share at single large clock buffers (runs, Static
-IR drop of the top). A grid study on the routed top of top-route-5, one build
-older than top-route-6, took the worst VDD drop from 1.92% to 1.02% in
-OpenROAD's analysis with the M5 straps at half the pitch (run
-top-ir-whatif-2), which is about 1.3% when scaled to sign-off. The flow now
-builds the top's M5 straps at a pitch of 2.7 um (commit 11a21fd), but that
-grid has not been run to GDS, so the block's drop with it is not yet
-measured. M8 and M9 are unchanged by it.
+IR drop of the top). With the M5 straps at a pitch of 2.7 um (commit
+11a21fd) the worst VDD drop fell from 2.15% (top-signoff-3) to 1.89%, and
+VSS passes. M8 and M9 are unchanged by it.
 
 
 Clock insertion delay
@@ -201,9 +197,11 @@ Clock insertion delay
 
 Every port budget of the block counts from the mean clock arrival at its
 registers, so the chip's clock tree must balance the ``clk`` and ``apb_pclk``
-pins of each instance to these arrivals. They were measured by sign-off on the
-routed top of top-route-6, from the clock pin, which the constraints drive
-with a ``BUFx4_ASAP7_75t_R``.
+pins of each instance to these arrivals. The table gives the mean over the
+top's ``clk`` registers from flat timing of the routed top of top-route-12
+(own-checks-11), and the other figures from sign-off on the previous top
+(top-route-6), from the clock pin, which the constraints drive with a
+``BUFx4_ASAP7_75t_R``.
 
 .. list-table::
    :header-rows: 1
@@ -214,25 +212,28 @@ with a ``BUFx4_ASAP7_75t_R``.
      - FF (ps)
      - Run
    * - ``clk``, mean over the top's registers
+     - 464.1
+     - not measured
+     - 320.3
+     - own-checks-11
+   * - ``clk``, mean over the top's registers, previous top
      - 469.3
      - 372.3
      - 323.8
      - top-signoff-3
-   * - ``apb_pclk``, mean over the top's registers
+   * - ``apb_pclk``, mean over the top's registers, previous top
      - 137.8
      - 107.1
      - 92.3
      - top-signoff-3
 
-Inside the block, flat timing of both levels (own-checks-7) puts the top's
-``clk`` flops at 428.5 to 522.2 ps and the tiles' flops at 401.3 to 463.8 ps
-at SS. Sign-off reads a spread of 93.7 ps over the top's own registers, and
-its port registers lie within 43.0 ps of the mean against the port-skew limit
-of 47.05 ps (top-signoff-3). The eight tile clock pins hang on a balanced tree
-fed straight from the ``clk`` pin, and the top's register tree starts behind
-five ``BUFx24`` stages so that its mean meets the tiles' (top-cts-6, see runs,
-Clock tree of the top). The insertion delay will change when the block is
-rebuilt, so take the figures from the sign-off of the build that you receive.
+Inside the block, flat timing of both levels (own-checks-11) puts the top's
+``clk`` flops at 426.4 to 520.3 ps and the tiles' flops at 409.4 to 465.4 ps
+at SS. The eight tile clock pins hang on a balanced tree fed straight from
+the ``clk`` pin and lie within 9.3 ps of each other, and the top's register
+tree starts behind a chain of ``BUFx24`` stages so that its mean meets the
+tiles' (runs, Clock tree of the top). The insertion delay changes with each
+build, so take the figures from the sign-off of the build that you receive.
 
 
 Resets
@@ -431,7 +432,10 @@ the power of the tile's own sign-off run.
      - top-signoff-3
 
 The tile figure is that of the rebuilt tile (tile-signoff-10). The top's
-figures count the tile of tile-route-4 at 2.93 mW (tile-signoff-5).
+figures count the tile of tile-route-4 at 2.93 mW (tile-signoff-5). The
+rebuilt top of top-route-12, on the tile of tile-route-7 at 2.97 mW, reads
+65.60 mW in total (top-signoff-5); its breakdown was not written
+out here.
 
 Note that the workload run writes the 512 table entries over APB before its
 traffic starts, and that sign-off averages over the whole run (38,747.7 ns,
@@ -465,7 +469,9 @@ Signed off and open
 -------------------
 
 The tile is signed off and the block is not. Only ``SIGNOFF PASS`` counts as
-signed off. The tile has reached it, and the top has no passing run.
+signed off. The tile has reached it, and the top has no passing run. The
+top's figures are those of its build at commit 0b66c4f on the tile of
+tile-route-7.
 
 .. list-table::
    :header-rows: 1
@@ -483,19 +489,12 @@ signed off. The tile has reached it, and the top has no passing run.
        electrical, power and IR
      - None
    * - ``bisque_tf``
-     - top-signoff-3
+     - top-signoff-5
      - FAIL
-     - 25, among them structure, bench, equivalence, crossings, grid,
-       placement, gate simulation, macros, power, LVS, clocks, constraints,
-       routing, DRC (on 210 of 1,050 windows) and goals
-     - Slack fails on setup at ``scan_in[74]`` and ``scan_in[79]``.
-       Electrical fails on 10 pins over the 320 ps slew limit at SS, worst
-       373.5 ps at the ``BUFx2`` drivers of the ``cfg_iso`` nets. IR fails
-       at 2.15% and 1.79% against 1.5%. This is the previous top, on the
-       tile of tile-route-4. The top rebuilt on the signed-off tile reached
-       global route only (top-route-10).
+     - 25, among them structure, bench, equivalence, crossings, coverage, gate simulation, mutants, grid, placement, macros, power, LVS, routing, DRC (on 210 of 1,050 windows), constraints, exceptions, corners, levels and goals
+     - Slack is open on hold: 61 of 35,434 endpoints at FF, worst -16.2 ps (``u_feeder_4/read_row[44]`` to ``u_feeder_6/row_data[53]``). Electrical is open on 11 pins over the 320 ps slew limit at SS, worst 359.2 ps. Clocks is open on one clock pin at 72.4 ps at TT. IR is open at 1.89% on VDD against 1.5%; VSS passes. Setup passes at +35.5 ps.
 
-The project's own checks on the routed levels (own-checks-7) add the
+The project's own checks on the routed levels (own-checks-11) add the
 following:
 
 .. list-table::
@@ -514,33 +513,30 @@ following:
      - 56 cycles
      - at most 72
    * - Skew over all 51,003 core clock pins
-     - 120.9 ps at SS, 109.6 ps at FF (FAIL)
+     - 110.9 ps at SS (FAIL), 75.8 ps at FF
      - 100 ps
    * - Hold cells of the top
-     - 9.93% of cell area (FAIL)
+     - 8.37% of cell area (FAIL)
      - under 8%
    * - Tile utilization, scan netlist on the floorplan
      - 61.89% (own-checks-10), 70.43% routed, which is not judged
      - 62%, within 0.17 points
    * - SLVT share, tile and top
-     - 18.39% and 13.54%
+     - 18.44% and 13.71%
      - at most 35%
    * - Flat timing, functional mode at FF
-     - hold -42.0 ps (TNS -8,682 ps) from the tiles' candidate outputs into
-       the top's collector registers, which sign-off, timing the tiles by
-       their views, passes
+     - hold -23.9 ps (TNS -301.5 ps), -16.2 ps between registers (FAIL)
      - 0
    * - Flat timing, functional mode at SS
-     - setup +43.8 ps and hold -14.0 ps between registers, -124.3 ps at the
-       ports, wraps +112.3 ps west and +68.1 ps east
+     - setup +34.0 ps, hold -4.2 ps (FAIL); wraps +179.4 ps west and
+       +172.7 ps east
      - 0
-   * - Flat timing, shift mode
-     - not finished when the run was recorded
+   * - Flat timing, shift mode at FF
+     - hold -14.5 ps (FAIL)
+     - 0
+   * - Exchange paths between neighbouring tiles, flat at FF
+     - hold +66.2 ps at least
      - 0
 
 The open items of both levels, each with its figure, are listed in
-``signoff/pending``. The flow changes after commit 3ecdd6a (denser M5 straps
-at the top, slew repair after setup repair, the tile's scan-input hold moved
-into the top, scan order by clock leaf, resizable scan flops and a 60 ps slew
-limit at the tile's inputs) address several of them but have not been run
-to GDS on the top.
+``signoff/pending``.

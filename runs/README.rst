@@ -1573,6 +1573,28 @@ follows the table for each run that decided something, failed ones too.
      -
      -
      - clean_build.rst
+   * - ci-17
+     - 03c4633, clean clone, empty HOME
+     - both
+     - CI: 10 of 10 checks pass in 12 min, niced beside the top's final stage and sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_time.rst
+   * - top-signoff-5
+     - 7094d7a, data of top-route-12 with the ECO and final stages of 8810214 (swaps applied to a fresh read of the routed database), signoff run --record
+     - bisque_tf
+     - SIGNOFF OPEN (not signed off), 25 checks pass, DRC (210 of 1,050 windows), routing and LVS among them; open under signoff/pending: slack on hold (61 of 35,434 endpoints at FF, worst -16.2 ps; setup +35.5 ps), electrical (11 pins over 320 ps at SS, worst 359.2 ps), clocks (one clock pin at 72.4 ps at TT) and IR (VDD 1.89%, VSS passes); 65.60 mW; about 60 minutes at 12 jobs beside CI
+     - +35.5
+     - 0.0
+     - -16.2
+     -
+     - 0
+     - 10,806
+     - clean_build.rst
 
 Records
 -------

@@ -354,6 +354,19 @@ and its GDS inherited a database without them. The tile's final stage
 writes its database before its extraction and keeps them. From commit
 8810214 the ECO writes its swaps to a list and applies them to a fresh read
 of the routed database in a session of its own (flow/scripts/eco_apply.tcl).
+With that ECO stage and the final stage run again on the same routed
+database, sign-off (top-signoff-5) passes routing, DRC and LVS:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+                      note: 147835 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  routing      6 of 6 items passed
+   SIGNOFF OPEN bisque_tf (not signed off): 25 passed; open: ir, slack, clocks, electrical
+
+Slack, electrical, IR and power are the same as in top-signoff-4, and the
+four open checks are covered by the rows of signoff/pending.
 
 The hold misses (61 at FF) are of the classes that the hold cells serve
 (runs/top_hold_cells.rst): read_row to row_data through one inverter across

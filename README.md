@@ -81,36 +81,35 @@ uncertainty (ideal clocks at placement), and hold at FF.
 Both levels were rebuilt from an empty build folder (runs/clean_build.rst).
 The tile's stages, built by `make tile-final tile-views`, match commit
 7fab6ca (tile-route-7), and `make signoff SIGNOFF_FLAGS=--record` at that
-commit gave the tile SIGNOFF PASS (tile-signoff-11). The same `make signoff`
-built the top through its tree (top-cts-9) and global route (top-route-10),
-and was stopped 28 minutes into the second pass of the top's detailed route,
-which at that pace had some hours left to run, to try a new tree instead.
-The top's
-routed and signed-off figures therefore still come from the previous top of
-commit 3ecdd6a on the tile of tile-route-4 (top-route-6, top-signoff-3,
-own-checks-7), marked "previous top". Both levels are on the RTL of 39c6b0a.
+commit gave the tile SIGNOFF PASS (tile-signoff-11). The top's figures come
+from its build at commit 0b66c4f (placement top-place-7, tree top-cts-10,
+global route top-route-11, detailed route top-route-12), whose ECO and final
+stages were run again with the scripts of commit 8810214, and from its
+sign-off at commit 7094d7a (top-signoff-5) and its own checks
+(own-checks-11), all on the routed tile of tile-route-7. No `make signoff` has run end to end on one commit. Both
+levels are on the RTL of 39c6b0a.
 
 | Target | Limit | tau_tile | bisque_tf | Run |
 |---|---|---|---|---|
 | Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.3 ps | +11.7 ps | tile-route-7, top-place-7 |
-| Worst setup slack, after the tree | 0 | +8.1 ps | +7.3 ps | tile-route-7, top-cts-9 |
-| Worst hold slack, after the tree | 0 | +2.6 ps, 1,315 hold cells | +2.0 ps, 7,558 hold cells (1,209 in top-cts-8) | tile-route-7, top-cts-9 |
-| Worst setup slack, global route | 0 | +7.2 ps after repair (-5.4 ps before), hold +4.4 ps | +2.8 ps after repair (-78.7 ps before), hold -26.5 ps with 1,023 hold buffers at the repair's cap; with the aligned clock gates -6.8 ps and hold -7.6 ps with 2,041 (top-route-11) | tile-route-7, top-route-10, top-route-11 |
-| Global-route overflow | 0 | 0 | 0 | tile-route-7, top-route-10 |
-| Routing violations | 0 | 0 (30 min at 8 threads) | not routed (24,659 after the first pass, stopped); previous top: 0 after seven iterations | tile-route-7, top-route-10, top-route-6 |
-| Worst setup slack, routed | 0 | +1.6 ps | previous top: -30.4 ps on two scan inputs into tiles 6 and 7 | tile-signoff-11, top-signoff-3 |
-| Worst hold slack, routed | 0 | +1.2 ps | previous top: +1.1 ps by the tiles' views, -42.0 ps in flat timing at FF | tile-signoff-11, top-signoff-3, own-checks-7 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | previous top: FAIL, 25 checks pass; slack, electrical and IR open | tile-signoff-11, top-signoff-3 |
-| Phi wrap, flat through the eight tiles | one cycle | | previous top: +112.3 ps west, +68.1 ps east at SS | own-checks-7 |
-| Skew over all core flops | at most 100 ps | | previous top: 120.9 ps at SS, 109.6 ps at FF (FAIL) | own-checks-7 |
-| Clock groups: top flops, each tile, all tiles, memory clock pins, tile clock pins | 80, 60, 80, 20 and 20 ps | each tile 45.4 ps at SS, 59.0 ps at FF | previous top: top flops 93.7 and 87.4 ps (FAIL), memory clock pins 47.5 and 31.8 ps (FAIL), all tiles 62.5 and 74.3 ps, tile clock pins 17.2 and 15.2 ps at SS and FF | skew-groups-1 |
-| Tile views against flat timing | every tile pin within 10 ps | | previous top and views: 38 port groups beyond at SS, 31 at FF (FAIL) | views-2 |
+| Worst setup slack, after the tree | 0 | +8.1 ps | +4.4 ps | tile-route-7, top-cts-10 |
+| Worst hold slack, after the tree | 0 | +2.6 ps, 1,315 hold cells | +0.2 ps, 7,404 hold cells; 5,389 with the scan order by clock gate (cts-try-4) | tile-route-7, top-cts-10, cts-try-4 |
+| Worst setup slack, global route | 0 | +7.2 ps after repair (-5.4 ps before), hold +4.4 ps | -6.8 ps after repair (-93.7 ps before), hold -7.6 ps with 2,041 hold buffers at the repair's cap; with the scan order by clock gate -3.8 ps and hold +7.8 ps with 1,799 (route-try-4) | tile-route-7, top-route-11, route-try-4 |
+| Global-route overflow | 0 | 0 | 0 | tile-route-7, top-route-11 |
+| Routing violations | 0 | 0 (30 min at 8 threads) | 0 after six iterations (2 h 33 min at 12 threads) | tile-route-7, top-route-12 |
+| Worst setup slack, routed | 0 | +1.6 ps | +35.5 ps | tile-signoff-11, top-signoff-5 |
+| Worst hold slack, routed | 0 | +1.2 ps | -16.2 ps at FF, 61 of 35,434 endpoints (open); -23.9 ps in flat timing at FF (FAIL) | tile-signoff-11, top-signoff-5, own-checks-11 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | SIGNOFF OPEN, 25 checks pass; hold, slew, one clock pin's slew and IR open | tile-signoff-11, top-signoff-5 |
+| Phi wrap, flat through the eight tiles | one cycle | | +179.4 ps west, +172.7 ps east at SS; every exchange path meets hold at FF (+66.2 ps) | own-checks-11 |
+| Skew over all core flops | at most 100 ps | | 110.9 ps at SS (FAIL), 75.8 ps at FF | own-checks-11 |
+| Clock groups: top flops, each tile, all tiles, memory clock pins, tile clock pins | 80, 60, 80, 20 and 20 ps | each tile 45.4 ps at SS, 59.0 ps at FF | top flops 94.0 ps at SS (FAIL) and 62.2 ps at FF, memory clock pins 38.3 and 28.2 ps (FAIL), all tiles 56.0 and 67.7 ps, tile clock pins 9.3 and 8.9 ps | skew-groups-1, own-checks-11 |
+| Tile views against flat timing | every tile pin within 10 ps | | most input port groups beyond, pessimistic on hold by up to 73.2 ps and optimistic on setup by up to 60.9 ps; outputs within 13.2 ps but the wrap feedthrough (FAIL) | own-checks-11 |
 | Frame interval | at most 25.0 ns | | 24.995 ns | top-bench-4, top-signoff-2 |
 | Latency, first read to last frame word | at most 72 cycles | | 56 cycles | top-bench-4, top-signoff-2 |
 | Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,374 | 46,245 | tile-signoff-11, top-signoff-2 |
 | Tile utilization, scan netlist on the floorplan | 62%, within 0.17 points for the outline's rounding | 61.89% (70.43% routed, not judged) | | own-checks-10 |
-| Hold-buffer area | under 8% | 5.48% | previous top: 9.93% (FAIL) | own-checks-10, own-checks-7 |
-| SLVT share | at most 35% | 18.44% | previous top: 13.54% | own-checks-10, own-checks-7 |
+| Hold-buffer area | under 8% | 5.48% | 8.37% (FAIL); 6.44% at global route with the scan order by clock gate (route-try-4) | own-checks-10, own-checks-11, route-try-4 |
+| SLVT share | at most 35% | 18.44% | 13.71% | own-checks-10, own-checks-11 |
 | Bench | bit-exact frames in every run | pass | 10 of 10 runs | tile-signoff-11, top-bench-4 |
 | Coverage | 90% of lines and branches | pass | 99.4% of lines, 99.2% of branches | tile-signoff-11, top-signoff-2 |
 | Mutants | 26 of 30, 14 of 20 | pass | 30 of 30, 19 of 20 | tile-signoff-11, top-signoff-2 |
@@ -120,7 +119,9 @@ tile-route-6, whose floorplan, placement and tree tile-route-7 repeats
 exactly (the same slack and 1,315 hold cells after the tree). Runs
 views-1 and views-2 hold the earlier tile views to flat timing on the
 previous top (runs/tile_views.rst). CI runs ci-15 and ci-16 passed 10 of 10
-checks in about 11 minutes each.
+checks in about 11 minutes each. Runs cts-try-4 and route-try-4 are trials
+of the scan order of commit d45d6c4 on the placement of top-place-7 at 3
+threads (runs/top_hold_cells.rst); that order has not been routed in detail.
 
 ## RTL freeze
 
@@ -143,35 +144,43 @@ report, a review or a failing test, named in its commit.
 ## Status
 
 The block is not signed off, and release 1.0 has not been made. The tile
-gives SIGNOFF PASS, but the top has no passing sign-off run, and no
-`make signoff` has yet run to its end on one commit. The figures of this
-README come from commit 7fab6ca (tile-signoff-11, top-cts-9, top-route-10)
-and, where marked, from the previous top. Later commits delay the early clock gates in the top's
-tree stage and raise its hold repair limit at global route (1651acb,
-0b66c4f). With them the top reached global route with setup -6.8 ps and hold
--7.6 ps at FF (top-cts-10, top-route-11), and it has not been routed in
-detail.
+gives SIGNOFF PASS (tile-signoff-11). The top, rebuilt at commit 0b66c4f,
+was routed in detail to 0 violations (top-route-12) and gives SIGNOFF OPEN
+in top-signoff-5 (not signed off): 25 checks pass, among them DRC, routing
+and LVS, and four stay open in signoff/pending: hold (61 endpoints at FF,
+worst -16.2 ps), slew (11 pins at SS), one clock pin's slew at TT and the
+static IR drop of VDD (1.89%). No `make signoff` has yet run to its end on one commit, and the
+release waits for one. The figures of this README come from commits 7fab6ca
+(the tile), 0b66c4f and 8810214 (the top's build) and 7094d7a (the top's
+sign-off), as the table above names them. The later
+commits order the top's scan chains by clock gate (d45d6c4), tried at the
+tree stage and global route only (runs/top_hold_cells.rst), and make the
+ECO stage keep the router's patch shapes (8810214).
 
 Closed:
 
 - The specification, interface, constraints and review documents, the
-  reference model with its generated cases, the feeder cycle model, the
-  integration notes (doc/integration.rst) and the pin order of both levels
-  (doc/pin_order.rst, generated from the routed top of top-route-6 and the
-  tile of tile-route-5).
+  reference model with its generated cases, the feeder cycle model and the
+  integration notes (doc/integration.rst). The pin order (doc/pin_order.rst)
+  was generated from the routed top of top-route-6 and the tile of
+  tile-route-5 and has not been written again from the rebuilt levels.
 - The RTL of both levels at full size, frozen at 39c6b0a. The bench passes
   all its runs, bit-exact against the model, with coverage above 99%.
 - The tile. Rebuilt from an empty build folder (tile-route-7), it gives
   SIGNOFF PASS with 27 checks inside `make signoff` at 7fab6ca
   (tile-signoff-11): setup +1.6 ps at SS and hold +1.2 ps at FF, 2.97 mW.
-  Its own checks passed on the identical floorplan, placement and tree of
-  tile-route-6 (own-checks-10): hold cells 5.48% of its cell area, SLVT
-  18.44%, utilization 61.89% on the floorplan, scan shift through its 8
-  chains and four-state reset of its routed netlist.
+  Its own checks pass (own-checks-10 and own-checks-11): hold cells 5.48% of
+  its cell area, SLVT 18.44%, utilization 61.89% on the floorplan, scan
+  shift through its 8 chains and four-state reset of its routed netlist.
 - The exchange, wrap and feedthrough budgets, re-derived in the
   specification (Clock skew between the levels) and reviewed (design
-  review, Budgets between tiles, rows 17 to 24), on which the tile signs
-  off.
+  review, Budgets between tiles, rows 17 to 24). On the routed top with the
+  routed tile, flat timing meets both wraps at SS (+179.4 ps west, +172.7 ps
+  east) and every exchange path's hold at FF (+66.2 ps at least), the
+  condition on which review row 16 closes (own-checks-11).
+- The scan inputs into the east tiles, which missed setup by 30.4 ps in the
+  previous top, meet it in the rebuilt one (setup +35.5 ps over the whole
+  top in top-signoff-4).
 - The tile's Liberty views (flow/scripts/views.tcl). Each output carries its
   earliest register launch beside its latest. Each input with a setup or
   hold check carries the tile's derates and a `max_transition` of 60 ps,
@@ -185,45 +194,44 @@ Closed:
   flow/check_handoff.py passed on them.
 - The project's own checks, each shown failing on a planted fault. Their
   misses stand in signoff/pending under keys without a colon.
-- CI. Runs ci-15 (commit 266fade) and ci-16 (commit b22245a) passed 10 of
-  10 checks in 10 min 14 s and 10 min 46 s, niced beside the top's placement
-  and tree stage. The later commits change only the top's tree stage and the
-  records, which CI does not run.
+- CI. Run ci-17 (commit 03c4633) passed 10 of 10 checks in 12 minutes, niced beside the top's final stage and sign-off. The later commits change only documents and records.
 
 Open (signoff/pending lists each item with its figure):
 
-- The top's routing and sign-off. The rebuilt top reached global route with
-  no overflow and setup +2.8 ps, but its hold repair stopped at its cap of
-  1.5% of the instances with real misses of up to 26.5 ps at FF
-  (top-route-10). Its detailed route left 24,659 violations after the first
-  pass and was stopped in the second. With the aligned clock gates and a cap
-  of 3% (top-route-11) global route ends at setup -6.8 ps (a scan input
-  into tile 7) and hold -7.6 ps (scan inputs of feeders 0 and 2), with
-  2,041 hold buffers, of which about 1,300 gained nothing at a margin of
-  zero. The last sign-off of a routed top
-  (top-signoff-3, previous top) is SIGNOFF FAIL on two scan inputs
-  (-30.4 ps), slew at 10 pins (373.5 ps against 320 ps) and static IR drop
-  (2.15% on VDD against 1.5%). At placement (top-place-7, estimated wires)
-  every tile input now lies within its 60 ps slew limit and every setup
-  path, the scan inputs among them, passes, and the denser M5 straps are in
-  the grid, but none of the three has been measured on a routed top.
-- Hold cells and skew of the top. The tree stage needed 7,558 hold cells
-  (top-cts-9). Most sit on the scan inputs of the feeders' entry registers,
-  where a chain steps between clock gates whose clocks differ by up to
-  60 ps, and on the tower inputs, whose hold counts from the early arrival of
-  the mean register against the late arrival of the word registers over an
-  insertion delay of about 320 ps at FF. Delaying the early gates
-  (cts-try-2) aligned them but removed only 154 hold cells. The scan order
-  across gates and a shorter insertion delay are the next steps. The skew,
-  hold-buffer share and flat timing figures are those of the previous top.
-- The tile views against flat timing (views-2, earlier views): the views
-  now take each input check at the worse end of the allowed slew, which
-  errs pessimistic by up to about 20 ps on a pin that the top drives fast,
-  so `make check-views` is expected to stay beyond its 10 ps tolerance. It
-  has not been run on the new views.
-- The top's hand-off views, `make pin-order` on the new databases and the
-  release, which wait for a routed top.
-- The top's timing ECO stage (`make top-eco`) has not run on a routed top.
+- Hold at the top: 61 of 35,434 endpoints miss at FF by up to 16.2 ps (203.2 ps in all), and one or two at SS and TT by 4.2 to 4.4 ps (top-signoff-5). The misses are of the
+  classes that the hold cells serve (runs/top_hold_cells.rst): read_row to
+  row_data through one inverter across the read gate and the ungated tree,
+  scan steps between clock gates, and scan inputs into the tiles. Detailed
+  routing took hold from -7.6 ps at global route to -16.2 ps, and the
+  swap-only ECO mends no hold. A hold ECO with delay cells and a detailed
+  route of the touched nets alone was started on a copy and stopped
+  (eco-try-1), since its own extraction drops the patch shapes of the nets
+  that it keeps.
+- Routing and DRC of the top. Closed in top-signoff-5. The first sign-off of the routed top (top-signoff-4) failed routing, DRC and LVS with thousands of corner-spacing and V1 enclosure markers, because the ECO stage wrote its database after its own extraction, which drops the router's patch shapes. With the ECO's swaps applied to a fresh read of the routed database (commit 8810214), the same routed top passes all three.
+- Slew at the top: 11 pins over 320 ps at SS (worst 359.2 ps), on APB core
+  nets and on long scan steps from SDFHx1 outputs, and one clock pin at
+  72.4 ps at TT on a leaf net that spans 90 um.
+- Static IR drop of the top: 1.89% on VDD against 1.5%, worst at the large
+  clock buffers; VSS passes with the denser M5 straps.
+- Hold cells and skew of the top. The top's hold cells take 8.37% of its
+  cell area (own-checks-11) against under 8%. Ordering each scan chain by
+  clock gate (commit d45d6c4) took them to 5,389 at the tree stage and
+  7,188 (6.44%) at global route on the same placement (cts-try-4,
+  route-try-4); that order has not been routed in detail. Skew over all
+  core flops is 110.9 ps at SS (75.8 ps at FF), the top's own flops spread
+  over 94.0 ps at SS, and the memory clock pins over 38.3 ps.
+- Flat timing: hold -23.9 ps at FF in the functional mode and -14.5 ps in
+  shift mode, the misses of sign-off and the tile inputs that flat timing
+  reads earlier than the views.
+- The tile views against flat timing (own-checks-11): the views take each
+  input check at the worse end of the allowed slew, which errs pessimistic
+  on hold by up to 73.2 ps on pins that the top drives fast and optimistic
+  on setup by up to 60.9 ps on the tower, claim and wrap inputs; the wrap
+  feedthrough differs by up to 68.8 ps.
+- The top's hand-off views, `make pin-order` and the routed pictures of the
+  rebuilt top, which were not written this time; the tile's are.
+- Detailed routing of the top takes 2 h 33 min at 12 threads, so a clean
+  `make signoff` of both levels runs about six hours.
 - One surviving mutant of the top and three of the tile, each shown to make
   no difference at the ports for any legal input by a random comparison, not
   a proof (runs/mutants_baseline.rst).
