@@ -226,7 +226,9 @@ Open (signoff/pending lists each item with its figure):
 - The tile views against flat timing (own-checks-11): the views take each
   input check at the worse end of the allowed slew, which errs pessimistic
   on hold by up to 73.2 ps on pins that the top drives fast and optimistic
-  on setup by up to 60.9 ps on the tower, claim and wrap inputs; the wrap
+  on setup by up to 60.9 ps on the tower, claim and wrap inputs. On the
+  tiles' scan inputs hold is optimistic by up to 28.1 ps, so flat timing
+  reads -23.9 ps at FF into tile 2 where sign-off reads -13.9 ps. The wrap
   feedthrough differs by up to 68.8 ps.
 - The top's hand-off views, `make pin-order` and the routed pictures of the
   rebuilt top, which were not written this time; the tile's are.
