@@ -230,8 +230,8 @@ Open (signoff/pending lists each item with its figure):
   tiles' scan inputs hold is optimistic by up to 28.1 ps, so flat timing
   reads -23.9 ps at FF into tile 2 where sign-off reads -13.9 ps. The wrap
   feedthrough differs by up to 68.8 ps.
-- The top's hand-off views, `make pin-order` and the routed pictures of the
-  rebuilt top, which were not written this time; the tile's are.
+- The top's hand-off views, `make pin-order` and the routed pictures have
+  not been written from the rebuilt top; the tile's hand-off views have.
 - Detailed routing of the top takes 2 h 33 min at 12 threads, so a clean
   `make signoff` of both levels runs about six hours.
 - One surviving mutant of the top and three of the tile, each shown to make
