@@ -1595,6 +1595,17 @@ follows the table for each run that decided something, failed ones too.
      - 0
      - 10,806
      - clean_build.rst
+   * - ci-18
+     - 2f5c4a5, clean clone, empty HOME
+     - both
+     - CI: 10 of 10 checks pass in 10 min on an idle machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_time.rst
 
 Records
 -------

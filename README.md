@@ -194,7 +194,9 @@ Closed:
   flow/check_handoff.py passed on them.
 - The project's own checks, each shown failing on a planted fault. Their
   misses stand in signoff/pending under keys without a colon.
-- CI. Run ci-17 (commit 03c4633) passed 10 of 10 checks in 12 minutes, niced beside the top's final stage and sign-off. The later commits change only documents and records.
+- CI. Run ci-17 (commit 03c4633) passed 10 of 10 checks in 12 minutes,
+  niced beside the top's final stage and sign-off, and ci-18 (commit
+  2f5c4a5) in 10 minutes on an idle machine.
 
 Open (signoff/pending lists each item with its figure):
 
