@@ -54,9 +54,12 @@ check-metrics:
 	$(CHECK_ENV) checks/metrics.sh latency || status=1; \
 	exit $$status
 
-# Run every check, then fail if any failed
+# Run every check, CHECK_JOBS at a time with each one's output kept together, then fail if
+# any failed. Four jobs of three threads take 12 of the machine's 15 cores.
+CHECK_JOBS ?= 4
 own-checks:
-	$(MAKE) --no-print-directory -k -f $(CHECKS_MAKEFILE) $(OWN_CHECKS) && echo "PASS own-checks" || \
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) --output-sync=target -f $(CHECKS_MAKEFILE) $(OWN_CHECKS) \
+	  && echo "PASS own-checks" || \
 	  { echo "FAIL own-checks"; exit 1; }
 
 # Show that each check fails on a broken input (SELFTEST_CASES picks some, by name)

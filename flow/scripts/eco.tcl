@@ -86,9 +86,26 @@ for {set round 1} {$round <= 5} {incr round} {
   }
 }
 
-# Swap the driver of each hardened block's input that is within 2 ps of its slew limit at SS
-# to its SLVT twin, which drives the same wire faster
+# Hardened blocks' inputs within 6 ps (a tenth of the 60 ps limit) of their slew limit at SS.
+# The ECO routes the top again, which moved the slews at these pins by up to 3 ps after
+# top-eco-15, so 2 ps of margin left three pins up to 0.9 ps over (top-signoff-7). A driver
+# within 20 um of the pin goes to its SLVT twin, which drives the same wire faster. Farther
+# away the wire, not the driver, sets the slew (u_tile_7/scan_in[6], 60.9 ps from a BUFx12f
+# 69 um away), and a block's output has no twin (u_tile_7/east_tower_in[0], 60.7 ps from the
+# tile's own wrap output): those pins get a BUFx4f in SLVT at the pin, where setup at SS
+# leaves room for its delay, which is under 20 ps at SS.
+set block_slew_margin 6.0
+set slew_buffer_reach 20.0
+set slew_buffer_delay 20.0
 set slew_swaps 0
+set slew_buffers {}
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    fail "no shape for the pin [get_full_name $pin]"
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![[$inst getMaster] isBlock] || [string match fakeram* $name]} {
@@ -115,10 +132,31 @@ foreach inst [$block getInsts] {
     set limit [dict get $limits $port]
     set pin [get_pins [$inst getName]/$port]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew < $limit - 2.0} {
+    if {$slew < $limit - $block_slew_margin} {
       continue
     }
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    lassign [pin_xy $pin] pin_x pin_y
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set buffer 0
+    foreach driver $drivers {
+      set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      lassign [pin_xy $driver] x y
+      if {[[$cell getMaster] isBlock] || abs($x - $pin_x) + abs($y - $pin_y) > $slew_buffer_reach
+          || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$cell getMaster] getName]]} {
+        set buffer 1
+      }
+    }
+    set setup [get_property $pin slack_max]
+    if {$buffer && $setup >= $eco_setup_margin + $slew_buffer_delay} {
+      lappend slew_buffers [list [get_full_name $pin] BUFx4f_ASAP7_75t_SL]
+      puts [format "ECO: BUFx4f at %s for %.1f ps (setup %.1f ps)" [get_full_name $pin] $slew $setup]
+      continue
+    }
+    if {$buffer} {
+      puts [format "ECO: WARNING: no room for a buffer at %s for %.1f ps (setup %.1f ps)" \
+        [get_full_name $pin] $slew $setup]
+    }
+    foreach driver $drivers {
       set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       set twin NULL
       if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [[$cell getMaster] getName] -> stem]} {
@@ -133,7 +171,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: $slew_swaps drivers of block inputs swapped to SLVT"
+puts "ECO: $slew_swaps drivers of block inputs swapped to SLVT, [llength $slew_buffers] buffers at block inputs"
 
 # Make stronger the driver of every pin within 20 ps of the library's 320 ps slew limit at SS.
 # The global route's estimate reads slew lower than the extracted wires: top-signoff-5 found
@@ -221,10 +259,18 @@ if {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) ne "0"} {
 # hold margin at both corners goes in where setup at SS keeps its own margin; failing that,
 # the largest that still clears the hold miss; failing that, none.
 set cell_delays {1 14 30 2 22 45 3 30 61 4 38 78}
+# A pin that also gets a slew buffer leaves that buffer's delay out of its setup slack.
 set holds {}
+set buffered [dict create]
+foreach line $slew_buffers {
+  dict set buffered [lindex $line 0] 1
+}
 dict for {name slacks} $misses {
   set pin [sta::find_pin $name]
   set setup [get_property $pin slack_max]
+  if {[dict exists $buffered $name]} {
+    set setup [expr {$setup - $slew_buffer_delay}]
+  }
   set fast_slack [expr {[dict exists $slacks fast] ? [dict get $slacks fast] : $eco_hold_margin}]
   set slow_slack [expr {[dict exists $slacks slow] ? [dict get $slacks slow] : $eco_hold_margin}]
   set size 0
@@ -255,8 +301,8 @@ dict for {name slacks} $misses {
 # Apply the edits to a fresh read of the routed database in a session of its own. The
 # extraction above took the router's patch shapes out of the database in memory, which
 # written out broke the deck's corner spacing and via enclosure rules thousands of times on
-# the top (top-signoff-4). That session keeps every wire that the edits leave alone, and
-# routes again only the nets of new and moved cells (flow/scripts/eco_apply.tcl).
+# the top (top-signoff-4). That session routes the edited nets again on the tile and every
+# net on the top (flow/scripts/eco_apply.tcl).
 set output [open $build/eco_swaps.txt w]
 foreach swap $swaps {
   puts $output $swap
@@ -267,7 +313,12 @@ foreach hold $holds {
   puts $output $hold
 }
 close $output
+set output [open $build/eco_buffers.txt w]
+foreach line $slew_buffers {
+  puts $output $line
+}
+close $output
 report_slacks "After the swaps, on the same parasitics"
-puts "ECO: [llength $swaps] swaps and [llength $holds] delay cells for flow/scripts/eco_apply.tcl"
+puts "ECO: [llength $swaps] swaps, [llength $holds] delay cells and [llength $slew_buffers] slew buffers for flow/scripts/eco_apply.tcl"
 puts [exec cat $report]
 exec openroad -no_splash -exit -threads [thread_count] flow/scripts/eco_apply.tcl >@ stdout 2>@ stderr

@@ -3,8 +3,9 @@
 # The ECO (flow/scripts/eco.tcl) times the layout from its own extraction, which takes the
 # router's patch shapes out of the database in memory, so its edits are applied here to a
 # fresh read of the routed database: eco_swaps.txt holds one "instance master moved" line a
-# swap, where moved is 1 for a new footprint, and eco_holds.txt one "pin size" line a delay
-# cell HB<size>xp67. On the tile only the nets of new and moved cells and of the cells within
+# swap, where moved is 1 for a new footprint, eco_holds.txt one "pin size" line a delay
+# cell HB<size>xp67, and eco_buffers.txt one "pin master" line a buffer that drives a hardened
+# block's input for its slew limit. On the tile only the nets of new and moved cells and of the cells within
 # 1 um of them are routed again, and every other wire stays as the router left it; the top is
 # routed again in full on its guides (see below).
 source flow/scripts/common.tcl
@@ -26,9 +27,10 @@ proc read_lines {path} {
 }
 set swaps [read_lines $build/eco_swaps.txt]
 set holds [read_lines $build/eco_holds.txt]
+set buffers [read_lines $build/eco_buffers.txt]
 set moved [dict create]
 set count 0
-if {[llength $holds] || [lsearch -index 2 $swaps 1] >= 0} {
+if {[llength $holds] || [llength $buffers] || [lsearch -index 2 $swaps 1] >= 0} {
   global_route -start_incremental
 }
 foreach line $swaps {
@@ -45,30 +47,41 @@ foreach line $swaps {
   incr count
 }
 puts "ECO: $count swaps applied, [dict size $moved] with a new footprint"
-if {![llength $holds] && ![dict size $moved]} {
+if {![llength $holds] && ![llength $buffers] && ![dict size $moved]} {
   write_db $build/eco.odb
   puts "ECO: no new cell and no new footprint, so no wire changes; written to $build/eco.odb"
   exit
 }
 
-# Put each delay cell at its load, so that legalising keeps it there and it drives no long wire
+# Put each delay cell and buffer at the pin that it drives, so that legalising keeps it there
+# and it drives no long wire. A hardened block's pin lies on its edge, up to 50 um from the
+# block's origin: delay cells placed at the origin drove the tile's scan inputs at up to
+# 173.5 ps at SS against 60 (top-signoff-7). Where a pin gets both, the buffer drives the pin
+# and the delay cell the buffer.
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    fail "no shape for the pin [get_full_name $pin]"
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-set index 0
-foreach line $holds {
-  lassign $line name size
-  set pin [sta::find_pin $name]
-  if {$pin eq "" || $pin eq "NULL"} {
-    fail "eco_holds.txt names $name, which the routed database lacks"
+foreach {list file prefix} [list $holds eco_holds.txt eco_hold_ $buffers eco_buffers.txt eco_slew_] {
+  set index 0
+  foreach line $list {
+    lassign $line name kind
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      fail "$file names $name, which the routed database lacks"
+    }
+    set master [expr {$prefix eq "eco_hold_" ? "HB${kind}xp67_ASAP7_75t_R" : $kind}]
+    set cell_name $prefix[incr index]
+    insert_buffer -load_pins $pin -buffer_cell $master -buffer_name $cell_name \
+      -net_name ${cell_name}_net -location [pin_location $pin]
   }
-  set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [$load getLocation] x y
-  set cell_name eco_hold_[incr index]
-  insert_buffer -load_pins $pin -buffer_cell HB${size}xp67_ASAP7_75t_R \
-    -buffer_name $cell_name -net_name ${cell_name}_net \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # Legalise only the new and moved cells
@@ -88,21 +101,22 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Say how far legalising put each delay cell from the pin that it drives
+# Say how far legalising put each new cell's output from the pins that it drives
 set farthest 0.0
 foreach inst $placed {
   if {[dict exists $moved [$inst getName]]} {
     continue
   }
-  lassign [$inst getLocation] x y
+  lassign [[$inst findITerm Y] getAvgXY] found x y
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[$iterm getInst] ne $inst} {
-      lassign [[$iterm getInst] getLocation] load_x load_y
+      lassign [$iterm getAvgXY] found load_x load_y
       set farthest [expr {max($farthest, [ord::dbu_to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]])}]
     }
   }
 }
-puts [format "ECO: %d delay cells, the farthest %.1f um from its load" [llength $holds] $farthest]
+puts [format "ECO: %d delay cells and %d buffers, the farthest output %.1f um from a pin that it drives" \
+  [llength $holds] [llength $buffers] $farthest]
 
 # Route again the nets of the new and moved cells, and keep every other wire
 set nets [dict create]
