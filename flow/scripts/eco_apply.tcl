@@ -101,6 +101,37 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Take back each buffer that legalising put more than 10 um from its pin, where its wire would
+# set the slew as the old one did. The end tiles' own wrap outputs drive their outer neighbour
+# inputs, and tile 0 has no row on its west side: the buffer at u_tile_0/west_tower_in[29]
+# landed 59.5 um away, in the feeder band.
+set kept {}
+foreach inst $placed {
+  if {![string match eco_slew_* [$inst getName]]} {
+    lappend kept $inst
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]]
+  lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+  set distance [ord::dbu_to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]
+  if {$distance <= 10.0} {
+    lappend kept $inst
+    continue
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts [format "ECO: %s taken back, %.1f um from %s/%s" [$inst getName] $distance \
+    [[[lindex $loads 0] getInst] getName] [[[lindex $loads 0] getMTerm] getName]]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set placed $kept
+
 # Say how far legalising put each new cell's output from the pins that it drives
 set farthest 0.0
 foreach inst $placed {
