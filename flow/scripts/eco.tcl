@@ -259,7 +259,10 @@ if {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) ne "0"} {
 # hold margin at both corners goes in where setup at SS keeps its own margin; failing that,
 # the largest that still clears the hold miss; failing that, none.
 set cell_delays {1 14 30 2 22 45 3 30 61 4 38 78}
-# A pin that also gets a slew buffer leaves that buffer's delay out of its setup slack.
+# A delay cell drives no hardened block's input itself: at a tile scan input an HB1xp67 within
+# 4.3 um of the pin still gave 88.0 ps at SS against 60 (top-signoff-8), since the delay cells'
+# output stage is slow by design. Such a pin gets a BUFx4f in SLVT between the delay cell and
+# the pin. A pin that also gets a slew buffer leaves that buffer's delay out of its setup slack.
 set holds {}
 set buffered [dict create]
 foreach line $slew_buffers {
@@ -268,7 +271,9 @@ foreach line $slew_buffers {
 dict for {name slacks} $misses {
   set pin [sta::find_pin $name]
   set setup [get_property $pin slack_max]
-  if {[dict exists $buffered $name]} {
+  set load_master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  set block_input [expr {[$load_master isBlock] && ![string match fakeram* [$load_master getName]]}]
+  if {[dict exists $buffered $name] || $block_input} {
     set setup [expr {$setup - $slew_buffer_delay}]
   }
   set fast_slack [expr {[dict exists $slacks fast] ? [dict get $slacks fast] : $eco_hold_margin}]
@@ -296,6 +301,11 @@ dict for {name slacks} $misses {
   lappend holds [list $name $size]
   puts [format "ECO: HB%dxp67 at %s (hold %.1f ps at FF, %.1f ps at SS, setup %.1f ps)" $size $name \
     $fast_slack $slow_slack $setup]
+  if {$block_input && ![dict exists $buffered $name]} {
+    lappend slew_buffers [list $name BUFx4f_ASAP7_75t_SL]
+    dict set buffered $name 1
+    puts "ECO: BUFx4f at $name, between its delay cell and the pin"
+  }
 }
 
 # Apply the edits to a fresh read of the routed database in a session of its own. The

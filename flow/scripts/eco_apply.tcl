@@ -146,8 +146,8 @@ foreach inst $placed {
     }
   }
 }
-puts [format "ECO: %d delay cells and %d buffers, the farthest output %.1f um from a pin that it drives" \
-  [llength $holds] [llength $buffers] $farthest]
+puts [format "ECO: %d delay cells and %d buffers kept, the farthest output %.1f um from a pin that it drives" \
+  [llength $holds] [llength [lsearch -all [lmap inst $placed {$inst getName}] eco_slew_*]] $farthest]
 
 # Route again the nets of the new and moved cells, and keep every other wire
 set nets [dict create]
