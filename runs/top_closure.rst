@@ -539,3 +539,88 @@ What remains lies at the wrap, which has only its feedthrough in the views,
 at the neighbour inputs of the end tiles, which the wrap's hooks feed, and
 at one scan output. Why the views and flat timing differ there by up to
 30 ps has not been traced in this build.
+
+Cause of the wrap's difference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wrap's difference grows along the row. At SS the view reads the falling
+arrival at u_tile_k/wrap_east_out[29] later than flat timing by 2.9 ps more
+at each tile from tile 0 to tile 6 for the latest arrival (9.6 to 27.0 ps),
+and by 3.1 ps more for the earliest (10.9 to 29.7 ps). Tile 7's output, which
+feeds its own hook, differs by about as much as tile 6's.
+
+The reports of own-checks-13 were read against the input capacitances of the
+tile's slow view (run views-9, a short script over
+build/checks/flat/pins.func.slow.rpt, its .view.rpt and
+tau_tile_slow.lib). For each bit of the eastbound wrap, the view's excess
+over flat timing from tile 1 to tile 6, a tile at a time, follows the
+capacitance of that bit's wrap_east_in pin, with a correlation of 0.96:
+
+.. code-block:: text
+
+   wrap_east_in pin capacitance   bits   view less flat, a tile (ps)
+   0.71 to 0.78 fF                22     0.07 to 0.44
+   7.33 to 9.96 fF                31     0.92 to 1.99
+   11.43 fF (bit 29)               1     2.79
+
+Thirty-two of the 54 wrap inputs reach their first cell over 7 to 11 fF of
+wire inside the tile. The view gives that wire as a lumped pin capacitance,
+and the top times the previous tile's output arc at that load. Flat timing
+sees the wire's resistance, which shields part of its capacitance from the
+driver, so the same stage is faster there. The view is thus pessimistic for
+setup and optimistic for hold along the wrap, and the neighbour inputs of the
+end tiles, which the wrap's hooks feed, inherit the sum.
+
+The fix lies in the tile: put the feedthrough's first buffer at each wrap
+input pin (the buffers that port_buffers.tcl leaves alone on the wrap nets),
+so that every wrap input shows under 1 fF, as the other 22 do. It changes the
+tile's placement and its views, and so both levels from the tile's placement
+on, which did not fit this build. The flat wraps keep their margins
+(+167.9 and +179.4 ps of setup, exchange hold at least +69.7 ps), so sign-off
+and flat timing are not at risk; the views, which the chip's integration
+reads, are. The scan output u_tile_1/scan_out[2] (13.8 ps) is not explained
+by this.
+
+Delay cells and buffers at the tile pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four scan inputs over their slew limit in top-signoff-7 had one cause in
+flow/scripts/eco_apply.tcl: each delay cell went to its load's location, and
+a tile's location is its origin, its south-west corner. The legaliser kept
+every cell within 4.5 um of that point, so the HB1xp67 cells at the tiles'
+scan inputs drove up to 17 um of wire to pins on the tiles' south edges
+(u_tile_1/scan_in[2]: cell at 62.4 um, pin at 79.5 um). The ECO now puts
+each new cell at the shape of the pin that it drives. It also looks at tile
+inputs within 6 ps of their limit, not 2 ps, because the full route moved
+those slews by up to 3 ps after the ECO had read them (u_tile_3/test_mode
+went from below 58 ps to 60.05 ps). A driver within 20 um goes to SLVT;
+farther away, or where the driver is a tile's own output, a BUFx4f in SLVT
+goes in at the pin where setup leaves 20 ps for it.
+
+The first run of this form (top-eco-16) was stopped ten minutes into its
+detailed route, because the legaliser reported a cell moved 59.3 um. A
+scratch run of the apply step up to legalising (eco-probe-1) named it: the
+buffer for u_tile_0/west_tower_in[29], which tile 0's own west wrap output
+drives, found no row west of tile 0 and landed in the feeder band. A buffer
+that legalising puts more than 10 um from its pin is now taken back, and the
+same probe then reached the end of global route. top-eco-17 placed 1,139
+delay cells and four buffers, every one within 4.3 um of its pins, and
+routed the top again to 0 violations in seven passes (65 minutes).
+
+Sign-off of that database (top-signoff-8, make signoff at 5034b93) left one
+tile input over its limit, where top-signoff-7 had seven:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst u_tile_1/scan_in[2] 0.088 ns (at most 0.06)
+   OPEN  ir           1 of 2 items passed
+         fail drop/VDD: 1.5089 % (at most 1.5), 10.6 mV at clkbuf_4_3__f_clk_regs (210.33, 44.55)
+   SIGNOFF OPEN bisque_tf (not signed off): 27 passed; open: ir, electrical
+
+Setup read +35.6 ps and hold +5.7 ps. The delay cell at u_tile_1/scan_in[2]
+sat at its pin and still gave 88.0 ps: the delay cells' output stage is slow
+by design, while the other three scan inputs behind delay cells passed. A delay cell now never drives a tile input itself: a BUFx4f
+in SLVT goes between it and the pin, and its delay is taken from the setup
+room first (commit 3f60b1c). The own checks that this make run had started
+were stopped for the next ECO.
