@@ -12,9 +12,10 @@ Bisque-TF interface.
 
 The figures in this guide name the run that made them, as listed in Bisque-TF
 runs. The latest routed block was built from an empty build folder at
-commit 60b0ac4: the top routed in run top-route-15 with its timing ECO
-(top-eco-15), signed off in top-signoff-7 and checked in own-checks-13, on
-the tiles of run tile-route-9, signed off in tile-signoff-15. The clock
+commit 60b0ac4 up to the routed top (top-route-15); at commit 3f60b1c its
+timing ECO was run again (top-eco-18), and the block was signed off in
+top-signoff-9 and checked in own-checks-14, on the tiles of run
+tile-route-9, signed off in tile-signoff-17. The clock
 arrival at TT comes from the previous top of commit 3ecdd6a (top-route-6,
 top-signoff-3), as marked.
 
@@ -201,8 +202,8 @@ Clock insertion delay
 Every port budget of the block counts from the mean clock arrival at its
 registers, so the chip's clock tree must balance the ``clk`` and ``apb_pclk``
 pins of each instance to these arrivals. The table gives the mean over the
-top's ``clk`` registers from flat timing of the routed top of top-signoff-7
-(own-checks-13), and the other figures from sign-off on the previous top
+top's ``clk`` registers from flat timing of the routed top of top-signoff-9
+(own-checks-14), and the other figures from sign-off on the previous top
 (top-route-6), from the clock pin, which the constraints drive with a
 ``BUFx4_ASAP7_75t_R``.
 
@@ -215,10 +216,10 @@ top's ``clk`` registers from flat timing of the routed top of top-signoff-7
      - FF (ps)
      - Run
    * - ``clk``, mean over the top's registers
-     - 471.8
+     - 471.6
      - not measured
-     - 326.4
-     - own-checks-13
+     - 326.3
+     - own-checks-14
    * - ``clk``, mean over the top's registers, previous top
      - 469.3
      - 372.3
@@ -230,8 +231,8 @@ top's ``clk`` registers from flat timing of the routed top of top-signoff-7
      - 92.3
      - top-signoff-3
 
-Inside the block, flat timing of both levels (own-checks-13) puts the top's
-``clk`` flops at 437.5 to 508.5 ps and the tiles' flops at 403.6 to 457.9 ps
+Inside the block, flat timing of both levels (own-checks-14) puts the top's
+``clk`` flops at 438.5 to 511.6 ps and the tiles' flops at 403.8 to 458.0 ps
 at SS. The eight tile clock pins hang on a balanced tree fed straight from
 the ``clk`` pin and lie within 8.2 ps of each other, and the top's register
 tree starts behind a chain of ``BUFx24`` stages so that its mean meets the
@@ -457,8 +458,9 @@ figures count the tile of tile-route-4 at 2.93 mW (tile-signoff-5). The
 top of top-route-12, on the tile of tile-route-7 at 2.97 mW, read 65.60 mW in
 total (top-signoff-5), and the rebuilt top of top-route-14 without its ECO,
 on the tile of tile-route-8 at 2.97 mW, read 67.50 mW (top-signoff-6), and
-the top with its ECO, on the tile of tile-route-9 at 2.97 mW, reads
-67.53 mW (top-signoff-7).
+the top with its ECO, on the tile of tile-route-9 at 2.97 mW, read
+67.53 mW (top-signoff-7) and reads 67.53 mW again with the ECO of
+top-eco-18 (top-signoff-9).
 Their breakdown is not given here.
 
 Note that the workload run writes the 512 table entries over APB before its
@@ -506,24 +508,26 @@ figures below are those of the build from an empty build folder at commit
      - Checks passing
      - Open
    * - ``tau_tile``
-     - tile-signoff-15
+     - tile-signoff-17
      - SIGNOFF PASS
      - 27, among them slack (setup +1.6 ps, hold +1.2 ps), placement, grid,
        routing, DRC, LVS, equivalence, gate simulation, crossings,
        electrical, power and IR
      - None
    * - ``bisque_tf``
-     - top-signoff-7
+     - top-signoff-9
      - FAIL
-     - 26, among them structure, bench, equivalence, crossings, coverage,
+     - 27, among them electrical (slew at every pin), slack, structure, bench, equivalence, crossings, coverage,
        gate simulation, mutants, grid, placement, macros, power, LVS,
        routing, DRC, clocks, constraints, exceptions, corners, levels and
        goals
-     - Electrical and IR, as in the next table
+     - IR, as in the next table
 
-The checks that top-signoff-7 leaves open are listed below. Setup passes at
-+32.6 ps and hold at +0.7 ps, and VSS passes IR. Its slack check failed only
-because the pending row for hold was still listed after hold had passed.
+The check that top-signoff-9 leaves open is listed below. Setup passes at
++30.3 ps and hold at +3.8 ps, every tile input meets its slew limit, and VSS
+passes IR. Its electrical check failed only because the pending row for slew
+was still listed after slew had passed; with the row removed, the electrical
+and slack checks alone passed (signoff-electrical-1).
 
 .. list-table::
    :header-rows: 1
@@ -531,15 +535,11 @@ because the pending row for hold was still listed after hold had passed.
    * - Open check
      - Result
      - Limit
-   * - Electrical, slew at the tile inputs at SS
-     - 7 pins over the limit, worst 173.5 ps (``u_tile_1/scan_in[2]``, behind
-       a delay cell of the timing ECO)
-     - 60 ps
    * - IR, VDD
-     - 1.51%
+     - 1.5104%
      - 1.5%
 
-The project's own checks on the routed levels (own-checks-13) add the
+The project's own checks on the routed levels (own-checks-14) add the
 following:
 
 .. list-table::
@@ -558,10 +558,10 @@ following:
      - 56 cycles
      - at most 72
    * - Skew over all 51,003 core clock pins
-     - 104.9 ps at SS (FAIL), 91.2 ps at FF
+     - 107.9 ps at SS (FAIL), 94.4 ps at FF
      - 100 ps
    * - Memory clock pins
-     - 36.3 ps at SS and 27.4 ps at FF (FAIL)
+     - 35.3 ps at SS and 26.1 ps at FF (FAIL)
      - 20 ps
    * - Hold cells of the top, the ECO's delay cells included
      - 7.95% of cell area
@@ -570,19 +570,19 @@ following:
      - 61.89%, 70.43% routed, which is not judged
      - 62%, within 0.17 points
    * - SLVT share, tile and top
-     - 18.44% and 13.81%
+     - 18.44% and 13.83%
      - at most 35%
    * - Flat timing, functional mode
-     - setup +32.6 ps at SS, hold +0.7 ps at FF
+     - setup +30.3 ps at SS, hold +2.5 ps at FF
      - 0
    * - Flat timing, shift mode at FF
      - hold +2.5 ps
      - 0
    * - Wraps, flat timing at SS
-     - +167.9 ps west and +179.4 ps east
+     - +167.9 ps west and +164.5 ps east
      - 0
    * - Exchange paths between neighbouring tiles, flat at FF
-     - hold +69.7 ps at least
+     - hold +69.6 ps at least
      - 0
 
 The open items of both levels, each with its figure, are listed in

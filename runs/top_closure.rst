@@ -624,3 +624,80 @@ by design, while the other three scan inputs behind delay cells passed. A delay 
 in SLVT goes between it and the pin, and its delay is taken from the setup
 room first (commit 3f60b1c). The own checks that this make run had started
 were stopped for the next ECO.
+
+Sign-off with the buffered delay cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` at 3f60b1c rebuilt the top's ECO and
+final stages on the routed top of top-route-15 (the earlier stages' inputs
+were unchanged, so their stamps held) and recorded both levels
+(tile-signoff-17, top-signoff-9). The ECO placed the same 1,139 delay cells
+and eight buffers, four of them between a delay cell and its scan input, and
+routed the top again to 0 violations (top-eco-18). Every tile input now
+meets its slew limit at every corner, and the electrical check failed only
+on the pending row for slew, which covered nothing and is removed:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/slew/*: nothing fails under the pending row bisque_tf:electrical:slew/*: remove the row
+   OPEN  ir           1 of 2 items passed
+         fail drop/VDD: 1.5104 % (at most 1.5), 10.6 mV at clkbuf_4_3__f_clk_regs (210.33, 44.55)
+   SIGNOFF FAIL bisque_tf (not signed off): 27 passed; failed: electrical; open: ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-7
+     - top-signoff-8
+     - top-signoff-9
+   * - Tile inputs over their slew limit at SS
+     - 7 (worst 173.5 ps)
+     - 1 (88.0 ps)
+     - 0
+   * - Setup at SS
+     - +32.6 ps
+     - +35.6 ps
+     - +30.3 ps
+   * - Hold at FF
+     - +0.7 ps
+     - +5.7 ps
+     - +3.8 ps
+   * - Static drop on VDD
+     - 1.5096%
+     - 1.5089%
+     - 1.5104%
+   * - Power
+     - 67.53 mW
+     - 67.52 mW
+     - 67.53 mW
+   * - Wire
+     - 520,568 um
+     - 520,312 um
+     - 520,259 um
+
+Each full route of the ECO moves setup and hold by a few picoseconds, as the
+table shows. The drop on VDD stays at the same clock buffer within 0.001
+points, so it is set by the grid and the tree, not by the ECO.
+
+The same make run then ran the own checks, four at a time, on these
+databases (own-checks-14). Reset, scan shift, flat timing and the metrics
+pass; skew and the views miss:
+
+.. code-block:: text
+
+   PASS flat-timing: setup and hold slack at least 0 ps on every path, wrap and exchange (func shift; slow fast)
+   FAIL flat-skew: slow skew over all core flops 107.9 ps over 100 ps; slow memory clock pins 35.3 ps over 20 ps; fast memory clock pins 26.1 ps over 20 ps
+   PASS metrics: bisque_tf: every figure within its limit
+   PASS scan: level top: 84 chains shifted 21504 bits through their exact lengths
+
+Flat timing reads setup +30.3 ps at SS and hold +2.5 ps at FF in both modes,
+the wraps +167.9 ps west and +164.5 ps east, and the exchange paths' hold
++69.6 ps at least. The skew over all core flops rose from 104.9 to 107.9 ps
+at SS: the ECO routes every net again, the clock nets among them, and the
+top flops' spread went from 71.0 to 73.1 ps, its latest flop
+(u_feeder_0/u_even.slot[4]) from 508.5 to 511.6 ps. The views check left
+the same 24 port groups at SS and 18 at FF as own-checks-13. The
+hand-off views were written again from these databases and pass
+flow/check_handoff.py (handoff-3).
