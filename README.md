@@ -124,8 +124,7 @@ levels are on the RTL of 39c6b0a.
 | Coverage | 90% of lines and branches | pass | 99.4% of lines, 99.2% of branches; pass in top-signoff-9 | tile-signoff-17, top-signoff-2, top-signoff-9 |
 | Mutants | 26 of 30, 14 of 20 | pass | 30 of 30, 19 of 20 (2 more of the first draw equivalent); pass in top-signoff-9 | tile-signoff-17, top-signoff-9 |
 
-CI run ci-21 passed 10 of 10 checks in 8 minutes, and ci-22 (b4232a1)
-again.
+CI run ci-23 (58f3b87) passed 10 of 10 checks in 8 minutes.
 
 ## RTL freeze
 
@@ -219,7 +218,7 @@ Closed:
 - `make signoff` in one command, with the own checks inside it, four at a
   time (`make signoff SIGNOFF_FLAGS=--record` at 3f60b1c). It ran on a build
   folder that held the routed top of 60b0ac4, not on an emptied one.
-- CI. Run ci-22 (commit b4232a1) passed 10 of 10 checks in 8 minutes from a
+- CI. Run ci-23 (commit 58f3b87) passed 10 of 10 checks in 8 minutes from a
   clean clone with an empty HOME.
 
 Open (signoff/pending lists each item with its figure, cause and the
