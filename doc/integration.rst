@@ -275,7 +275,8 @@ Resets).
    * - ``rst_n`` alone
      - The pipeline is emptied, ``RUN`` is cleared and the registers return
        to their reset values. Table contents are kept and tower words are
-       ignored. No frame leaves until a crossing written after a new run
+       ignored. A frame that is leaving is cut in the first cycle of the
+       reset, and no frame leaves until a crossing written after a new run
        reaches the output.
      - Keeps running. Every transfer during the core reset completes with
        ``apb_pslverr`` high and has no effect, and so does a table access
@@ -283,8 +284,9 @@ Resets).
    * - ``apb_presetn`` alone
      - Keeps running with its configuration.
      - ``apb_pready`` is low during the reset. A transfer in progress is
-       abandoned and has no effect, even a table write that was waiting for
-       a free cycle.
+       abandoned. It has no effect unless the core carried it out before
+       the APB reset reached the core, at most 4 ``clk`` cycles after
+       ``apb_presetn`` falls.
 
 After either reset the core half of the bridge waits for the request to fall
 before it takes another.

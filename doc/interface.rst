@@ -398,7 +398,8 @@ domain.
      - RO
      - 0
      - 4:0 cycles from the last crossing start to stream s's last marker,
-       8 set when a marker was seen since the run bit was set
+       8 set when a marker was seen since the run bit was set. An ignored
+       stream-0 marker leaves ``PHASE[0]`` unchanged.
    * - 0x800 + 4i
      - EM table entry i
      - RW
@@ -433,8 +434,9 @@ Configuration timing
      - When it takes effect
    * - ``RUN``
      - Setting it clears counters, timer, slot bits and stream states, and
-       starts alignment. Clearing it stops writes, the timer and new reads at
-       once. Frames already read still leave.
+       starts alignment. Writing 1 while ``RUN`` is 1 has no effect. Clearing
+       it stops writes, the timer and new reads at once. Frames already read
+       still leave. A read that has begun completes, and its frame leaves.
    * - ``DELAY``, ``PHASE``
      - At each crossing start
    * - ``OFFSET``, ``SELECT``
@@ -459,8 +461,10 @@ APB transfers
 -------------
 
 The slave is APB3. It inserts wait states until the core side has carried
-out the access. A transfer takes about four ``apb_pclk`` cycles plus the wait
-for a free table cycle. Transfers are taken one at a time in the order in
+out the access. With ``apb_pclk`` at 100 MHz, a register transfer takes 6
+``apb_pclk`` cycles from its setup phase to the cycle in which ``apb_pready``
+is high. A table transfer also waits for a free table cycle, at most 16 ``clk``
+cycles, and takes at most 8 ``apb_pclk`` cycles. Transfers are taken one at a time in the order in
 which they arrive.
 
 
@@ -478,17 +482,19 @@ clock. A reset of one domain alone leaves the other running.
      - Outcome
    * - ``rst_n`` low
      - The pipeline is emptied and no frame leaves until a crossing written
-       after a new run reaches the output. ``RUN`` is cleared and every
-       register returns to its reset value. Table contents are kept. Tower
-       words are ignored.
+       after a new run reaches the output. A frame that is leaving is cut in
+       the first cycle of the reset. ``RUN`` is cleared and every register
+       returns to its reset value. Table contents are kept. Tower words are
+       ignored.
    * - APB transfer while the core is in reset
      - Completes with ``apb_pslverr`` high and has no effect. A table access
        that is waiting when the core reset arrives completes the same way.
    * - ``apb_presetn`` low
      - ``apb_pready`` is low while the APB domain is in reset. The core keeps
-       running with its configuration. A transfer in progress is abandoned
-       and has no effect, even a table write that was waiting for a free
-       cycle.
+       running with its configuration. A transfer in progress is abandoned.
+       It has no effect unless the core carried it out before the APB reset
+       reached the core, at most 4 ``clk`` cycles after ``apb_presetn``
+       falls.
    * - After either reset ends
      - The first transfer may start in the first ``apb_pclk`` cycle after
        ``apb_presetn`` rises (APB reset), or at any time (core reset).

@@ -482,7 +482,8 @@ treats ``rst_n`` as a synchronous active-low reset.
      - out
      - 4
      - south
-     - Bit i marks candidate i valid
+     - Bit i marks candidate i valid. 0 from reset until the first
+       ``cand_done``
    * - ``cand_data``
      - out
      - 104
