@@ -129,7 +129,8 @@ tile-place-global: tile-pins
 
 tile-place: tile-place-global
 	$(STAGE) $(TILE)/place.odb "$(TILE)/place_global.odb constraints/tau_tile/func.sdc \
-	  $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/port_buffers.tcl" \
+	  $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/port_buffers.tcl \
+	  $(SCRIPTS)/check_wrap_buffers.tcl" \
 	  $(TILE_ENV) PLACE_STEP=detail $(OPENROAD) $(SCRIPTS)/place.tcl
 	$(STAGE) $(TILE)/layout_place.png "$(TILE)/place.odb $(SCRIPTS)/image.tcl" \
 	  $(TILE_ENV) $(OPENROAD_IMAGE) $(SCRIPTS)/image.tcl

@@ -111,6 +111,9 @@ if {$step eq "global"} {
   detailed_placement
   optimize_mirroring
   check_placement -verbose
+  if {$design eq "tau_tile"} {
+    source flow/scripts/check_wrap_buffers.tcl
+  }
   write_db $build/place.odb
 
   # Write the netlist and estimated parasitics for flat timing across the levels
