@@ -1056,6 +1056,59 @@ module bisque_tf_tb;
     end_run(8, 0, 8'h00, 8'h00, 0);
   endtask
 
+  // Table write meeting a core reset in every core cycle of its transfer
+  task automatic test_core_reset_table_write();
+    int index = 256 + 122;
+    logic [31:0] old_value = 32'h0000_0400;
+    logic [31:0] new_value = 32'h0005_0555;
+    logic [31:0] data;
+    logic [31:0] check;
+    bit error;
+    bit aborted;
+    int refused = 0;
+    int completed = 0;
+    apb_write(table_address(index), old_value);
+
+    for (int step = 0; step < 40; step++) begin
+      real delay_ns = 12.0 + 0.4 * step;
+      fork
+        apb_access(1, table_address(index), new_value, data, error, aborted);
+        begin
+          @(u_apb.setup_started);
+          #(delay_ns);
+          rst_n = 1'b0;
+          model.core_reset(core_edge + 1);
+          repeat (12) @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1'b1;
+          reset_release_edge = core_edge + 1;
+        end
+      join
+      reset_shadows();
+      wait_core_out_of_reset();
+
+      // Read back in the first cycle out of reset
+      apb_read(table_address(index), check);
+      if (aborted)
+        fail($sformatf("table write with a core reset %0.1f ns after its setup edge did not complete", delay_ns));
+      else if (error && check !== old_value)
+        fail($sformatf("table write with a core reset %0.1f ns after its setup edge ended with PSLVERR but HAD entry 122 reads %08h, expected %08h %s",
+                       delay_ns, check, old_value, "(Bisque-TF interface, Resets: a transfer refused in a core reset has no effect)"));
+      else if (!error && check !== new_value)
+        fail($sformatf("table write with a core reset %0.1f ns after its setup edge ended OKAY but HAD entry 122 reads %08h, expected %08h",
+                       delay_ns, check, new_value));
+      if (error)
+        refused++;
+      else
+        completed++;
+      if (check !== old_value)
+        apb_write(table_address(index), old_value);
+    end
+    note($sformatf("table writes under a core reset: %0d ended with PSLVERR, %0d ended OKAY", refused, completed));
+    if (refused == 0 || completed == 0)
+      fail("bench: the core resets did not cover both outcomes of the table write");
+  endtask
+
   // Table write cut by an APB reset that falls delay_ns after the setup edge
   task automatic write_cut_by_apb_reset(int index, logic [31:0] value, real delay_ns, output bit took_effect,
                                         output bit completed);
@@ -1653,7 +1706,10 @@ module bisque_tf_tb;
       "workload":        test_workload();
       "phase_sweep":     test_phase_sweep();
       "overrun":         test_overrun();
-      "core_reset":      test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_core_reset_table_write();
+      end
       "apb_reset":       test_apb_reset();
       "handshake_reset": test_handshake_reset();
       "tables":          test_tables();

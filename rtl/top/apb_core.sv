@@ -85,12 +85,13 @@ module apb_core (
           state <= ANSWER;
         end
         TABLE: begin
-          if (!core_reset_n) begin
-            response_error <= 1'b1;
+          // End a table access done before the core reset without an error, because its write is kept
+          if (table_done) begin
+            response_error <= 1'b0;
             acknowledge <= 1'b1;
             state <= ANSWER;
-          end else if (table_done) begin
-            response_error <= 1'b0;
+          end else if (!core_reset_n) begin
+            response_error <= 1'b1;
             acknowledge <= 1'b1;
             state <= ANSWER;
           end
@@ -120,7 +121,7 @@ module apb_core (
       response_data <= 32'd0;
     end else if (state == REGISTER) begin
       response_data <= register_data;
-    end else if (state == TABLE && core_reset_n && table_done) begin
+    end else if (state == TABLE && table_done) begin
       response_data <= access_write ? 32'd0 : table_data;
     end
   end

@@ -50,8 +50,8 @@ module calibration_control (
 
   assign tile = ~lane_pair[3:1];
 
-  // Serve a table access in a cycle outside the window, once
-  assign table_access = table_request & ~active[0] & ~served;
+  // Serve a table access in a cycle outside the window and the reset, once
+  assign table_access = table_request & reset_n & ~active[0] & ~served;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
