@@ -1056,6 +1056,59 @@ module bisque_tf_tb;
     end_run(8, 0, 8'h00, 8'h00, 0);
   endtask
 
+  // Core reset acting at the edge that would load a frame's first word
+  task automatic test_core_reset_frame_start();
+    read_t target;
+    int load_edge;
+    load_case("random");
+    if (case_crossings == 0)
+      return;
+    if (frame_check.latency < 0) begin
+      fail("bench: no frame latency measured before the reset at a frame start");
+      return;
+    end
+    set_phases_spread(43, 0, 0);
+    plan.gaps_on = 1;
+    configure(2);
+    begin_run();
+    add_traffic(8 + model.delay + FILLER, 60);
+
+    // Pick a read whose frame is sent
+    wait_read_of(4);
+    target = model.reads[$];
+    if (!target.valid) begin
+      fail($sformatf("bench: the read at edge %0d sends no frame", target.read_edge));
+      return;
+    end
+    load_edge = target.read_edge + frame_check.latency - FRAME_WORDS;
+    note($sformatf("core reset to act at edge %0d, which loads the first word of the frame read at edge %0d",
+                   load_edge, target.read_edge));
+
+    // Time rst_n so that the synchronised reset acts at the load edge
+    wait_edge(load_edge - 5);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    model.core_reset(core_edge + 1);
+    u_streams.drop_after(core_edge + 60);
+
+    // Watch the frame port on the falling edges around the load
+    while (core_edge <= load_edge + 3) begin
+      @(negedge clk);
+      if (!cand_valid && cand_data !== 32'h0)
+        fail($sformatf("cand_data %08h with cand_valid low after edge %0d, the core reset acting at edge %0d %s",
+                       cand_data, core_edge - 1, load_edge,
+                       "(Bisque-TF interface, Frame: outside a frame cand_data is zero)"));
+      if (core_edge - 1 == load_edge && cand_first)
+        fail("bench: the core reset acted after the frame had begun");
+    end
+    wait_edge(load_edge + 12);
+    core_reset_release();
+    wait_core_out_of_reset();
+    wait_quiet();
+    wait_edge(core_edge + LATENCY_LIMIT);
+    check_run_frames(2, 0);
+  endtask
+
   // Table write meeting a core reset in every core cycle of its transfer
   task automatic test_core_reset_table_write();
     int index = 256 + 122;
@@ -1708,6 +1761,7 @@ module bisque_tf_tb;
       "overrun":         test_overrun();
       "core_reset": begin
         test_core_reset();
+        test_core_reset_frame_start();
         test_core_reset_table_write();
       end
       "apb_reset":       test_apb_reset();

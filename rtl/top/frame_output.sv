@@ -45,7 +45,11 @@ module frame_output (
 
   // Keep the data zero outside a frame
   always_ff @(posedge clk) begin
-    cand_data <= (shift && sending) ? head : 32'd0;
+    if (!reset_n) begin
+      cand_data <= 32'd0;
+    end else begin
+      cand_data <= (shift && sending) ? head : 32'd0;
+    end
   end
 
 endmodule
