@@ -417,8 +417,10 @@ class AlignmentModel:
                     continue
                 stream = self.streams[s]
                 if s == 0 and displaced:
-                    # drop a displaced stream-0 marker and its crossing
-                    stream.started = False
+                    # drop the rest of the crossing as words beyond the twelfth
+                    if stream.started and 0 < stream.count < WORDS:
+                        self.error_words |= 1 << s
+                    stream.count = WORDS
                     continue
                 if (first >> s) & 1:
                     if stream.started and 0 < stream.count < WORDS:

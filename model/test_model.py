@@ -365,9 +365,24 @@ class AlignmentTest(unittest.TestCase):
             model.step(marker, marker, [0] * 16)
         self.assertEqual(model.error_timer, 1)
         self.assertEqual([n for n, _, _ in model.starts], [10, 36])
-        self.assertFalse(model.streams[0].started)
+        self.assertEqual(model.streams[0].count, bm.WORDS)
         self.assertEqual(model.slot_bits[1] & 1, 1)
         self.assertEqual(sum(bits & 1 for bits in model.slot_bits), 1)
+
+    def test_words_after_a_displaced_stream0_marker_set_error_words(self):
+        # Crossing at 36 whole and then words after a marker at 70, or cut short by a marker at 50
+        for words, displaced_at in ((12, 70), (6, 50)):
+            model = bm.AlignmentModel(delay=1)
+            model.run = 1
+            markers = {10, 36, displaced_at}
+            valid = markers | {10 + 2 * k for k in range(12)} | {36 + 2 * k for k in range(words)}
+            valid |= {displaced_at + 2, displaced_at + 4}
+            for n in range(90):
+                model.step(1 if n in valid else 0, 1 if n in markers else 0, [0] * 16)
+                if n == displaced_at - 1:
+                    self.assertEqual(model.error_words, 0, displaced_at)
+            self.assertEqual([n for n, _, _ in model.starts][:3], [10, 36, 63], displaced_at)
+            self.assertEqual(model.error_words, 1, displaced_at)
 
     def test_marker_near_a_counter_step(self):
         crossings = self.crossings(6)

@@ -1620,6 +1620,55 @@ module bisque_tf_tb;
       fail("no attempt showed the crossing that the leading stream missed");
   endtask
 
+  // Stream-0 markers that the scheduler ignores, late after a timer start and
+  // before the twelfth word
+  task automatic test_ignored_markers();
+    int kinds[2] = '{VARIANT_LATE_MARKER, VARIANT_EARLY_MARKER};
+    int j0;
+    int marker_edge;
+    logic [31:0] words_value;
+    load_case("random");
+    if (case_crossings == 0)
+      return;
+    for (int s = 0; s < STREAMS; s++)
+      plan.phase16[s] = 0;
+    plan.gaps_on = 1;
+    configure(0);
+    note($sformatf("DELAY %0d, PHASE %0d", sched_shadow[4:0], sched_shadow[12:8]));
+
+    foreach (kinds[k]) begin
+      begin_run();
+      j0 = first_crossing_after(core_edge + 10);
+      set_variant(0, j0 + 4, kinds[k]);
+      if (kinds[k] == VARIANT_LATE_MARKER) begin
+        set_variant(0, j0 + 5, VARIANT_SKIP);
+        marker_edge = marker_at(0, j0 + 4) + 13;
+      end else begin
+        marker_edge = marker_at(0, j0 + 4) + 16;
+      end
+      run_first = j0;
+      run_last = j0 + 10 + model.delay + FILLER - 1;
+      add_crossings(run_first, run_last, 70);
+      run_case_next = 80 + model.delay + FILLER;
+      wait_read_of(9);
+      end_run(6, 1, 8'h00, 8'h00, 0);
+
+      // The dropped words set ERROR_WORDS[0] in either case
+      apb_read(ADDR_ERROR_WORDS, words_value);
+      if (words_value[0] !== 1'b1)
+        fail($sformatf("stream 0's words after its ignored marker at edge %0d left ERROR_WORDS[0] clear %s",
+                       marker_edge, pick(kinds[k] == VARIANT_LATE_MARKER,
+                       "(Bisque-TF specification, Lost and displaced markers: they are dropped as words beyond the twelfth)",
+                       "(Bisque-TF interface, Words: a marker before the twelfth word sets ERROR_WORDS[s])")));
+
+      // Clear every sticky bit for the next case
+      for (int r = 0; r < 4; r++)
+        apb_write(ADDR_ERROR + 12'(4 * r), 32'hFFFF_FFFF);
+      model.clear_sticky();
+    end
+    expect_sticky_clear();
+  endtask
+
   // Register map
   task automatic test_registers();
     logic [31:0] value;
@@ -1768,7 +1817,10 @@ module bisque_tf_tb;
       "handshake_reset": test_handshake_reset();
       "tables":          test_tables();
       "ties":            test_ties();
-      "markers":         test_markers();
+      "markers": begin
+        test_markers();
+        test_ignored_markers();
+      end
       "registers":       test_registers();
       default:           fail({"unknown test ", test_name});
     endcase

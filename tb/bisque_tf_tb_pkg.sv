@@ -64,6 +64,7 @@ package bisque_tf_tb_pkg;
   localparam int VARIANT_SHORT = 3;
   localparam int VARIANT_SKIP = 4;
   localparam int VARIANT_EARLY_MARKER = 5;
+  localparam int VARIANT_LATE_MARKER = 6;
 
   // Traffic grid and stream settings
   //
@@ -139,6 +140,9 @@ package bisque_tf_tb_pkg;
           gaps--;
         end
       end
+      // A crossing 13 cycles late runs into the next one, which must be skipped
+      if (kind == VARIANT_LATE_MARKER)
+        edge_at = t0 + 13;
       if (kind == VARIANT_EXTRA_WORD)
         count = WORDS + 1;
       else if (kind == VARIANT_SHORT)
@@ -534,9 +538,12 @@ package bisque_tf_tb_pkg;
         if (!valid[s])
           continue;
 
-        // A displaced stream-0 marker opens nothing, and its words are dropped
+        // A displaced stream-0 marker opens nothing, and the rest of the
+        // crossing is dropped as words beyond the twelfth
         if (s == 0 && displaced) begin
-          active[s] = 0;
+          if (active[s] && count[s] < WORDS)
+            flag_words(s);
+          count[s] = WORDS;
           continue;
         end
 

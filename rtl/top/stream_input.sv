@@ -82,12 +82,13 @@ module stream_input #(
   assign reject_marker = run & marker_now & ~marker_allowed;
   assign take_word = run & word_valid & ~word_first & active & (count != 4'd12);
   assign extra_word = run & word_valid & ~word_first & active & (count == 4'd12);
-  assign early_marker = take_marker & active & (count != 4'd12);
+  assign early_marker = (take_marker | reject_marker) & active & (count != 4'd12);
   assign index = take_marker ? 4'd0 : count;
   assign take_low = (take_marker | take_word) & ~index[0];
   assign row_done = take_word & index[0];
 
-  // Count the words of the crossing
+  // Count the words of the crossing. A rejected marker ends the crossing, so
+  // that the words after it count as words beyond the twelfth.
   always_ff @(posedge clk) begin
     if (!reset_n || !run) begin
       active <= 1'b0;
@@ -96,7 +97,7 @@ module stream_input #(
       active <= 1'b1;
       count <= 4'd1;
     end else if (reject_marker) begin
-      active <= 1'b0;
+      count <= 4'd12;
     end else if (take_word) begin
       count <= count + 4'd1;
     end
