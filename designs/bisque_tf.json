@@ -82,7 +82,8 @@
       "+test=tables",
       "+test=ties",
       "+test=markers",
-      "+test=registers"
+      "+test=registers",
+      "+test=run_clear"
     ]
   },
   "spec": "doc/specification.rst",

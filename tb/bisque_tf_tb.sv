@@ -908,6 +908,68 @@ module bisque_tf_tb;
     end
   endtask
 
+  // Clear RUN at points spread over a crossing. DELAY is 1, so rows of the
+  // crossing next in line are still on their way into the buffers when RUN
+  // falls. A frame may leave only for a read that began before, and it must
+  // be right.
+  task automatic clear_run_trials(int read_phase, int trials);
+    int matched;
+    int checked;
+    int failed_before;
+    int failed_trials = 0;
+    program_sched(1, read_phase);
+    note($sformatf("%0d clears at PHASE %0d, stream phases in cycles:%s", trials, read_phase, plan.phase_list()));
+    for (int i = 0; i < trials; i++) begin
+      failed_before = total_errors();
+
+      // Shift the run against the APB clock so that the clears land on every cycle of the crossing
+      wait_edge(core_edge + modulo(5 * i, 23));
+      begin_run();
+      add_traffic(4 + FILLER, modulo(7 * i, case_crossings));
+
+      // Start the transfer 40 to 14 cycles before the fourth crossing start
+      wait_edge(start_edge(run_first + 3) - 40 + modulo(11 * i, 27));
+      model.begin_clear(core_edge);
+      apb_write(ADDR_CTRL, 32'h0);
+      model.end_clear(core_edge);
+      u_streams.drop_after(core_edge + 30);
+      wait_quiet();
+      wait_edge(core_edge + LATENCY_LIMIT + 30);
+
+      void'(match_frames(model, run_reads, run_frames, 1, 0, matched, checked));
+      frames_accounted = u_frames.frames.size();
+      if (checked < 1)
+        fail($sformatf("clear %0d: only %0d frames checked bit-exact", i, checked));
+      if (total_errors() != failed_before) begin
+        failed_trials++;
+        note($sformatf("clear %0d: RUN cleared between edges %0d and %0d, crossing 3 started at edge %0d",
+                       i, apb_from, apb_to, start_edge(run_first + 3)));
+      end
+    end
+    note($sformatf("%0d of %0d clears at PHASE %0d failed", failed_trials, trials, read_phase));
+  endtask
+
+  task automatic test_run_clear();
+    load_case("random");
+    if (case_crossings == 0)
+      return;
+    load_tables(0);
+    plan.gaps_on = 0;
+
+    // Latest twelfth words two cycles before the next stream-0 marker
+    plan.phase16[0] = 0;
+    for (int s = 1; s < STREAMS; s++)
+      plan.phase16[s] = 32;
+    configure(14);
+    clear_run_trials(14, 60);
+
+    // Odd rows complete at the crossing start, even rows two cycles before
+    for (int s = 1; s < STREAMS; s++)
+      plan.phase16[s] = (s % 2 == 1) ? 64 : 32;
+    configure(0);
+    clear_run_trials(0, 80);
+  endtask
+
   // Stream contract broken
   task automatic test_overrun();
     int j0;
@@ -1822,6 +1884,7 @@ module bisque_tf_tb;
         test_ignored_markers();
       end
       "registers":       test_registers();
+      "run_clear":       test_run_clear();
       default:           fail({"unknown test ", test_name});
     endcase
     finish_bench();

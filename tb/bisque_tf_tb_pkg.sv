@@ -11,10 +11,13 @@ package bisque_tf_tb_pkg;
   localparam int LATENCY_LIMIT = 72;
   localparam int HISTORY = 32;
 
-  // A read counts as bit-exact only when every word of its slot arrived this
-  // many cycles before the read, which leaves room for the write pipeline and
-  // for a skid that drains behind one read window.
+  // Cycles that the bench's own DELAY choice leaves between the last word of
+  // a crossing and the read of its slot
   localparam int DATA_MARGIN = 30;
+
+  // A read may begin up to this many edges after the last edge of the APB
+  // transfer that clears RUN
+  localparam int CLEAR_READ_LAG = 2;
 
   // Register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -361,10 +364,10 @@ package bisque_tf_tb_pkg;
     endfunction
 
     function void end_clear(int edge_index);
-      // A read whose crossing started before RUN fell may still leave
+      // Keep the reads that may have begun before RUN fell, and drop the rest
       while (pending.size() > 0) begin
         read_t r = pending.pop_front();
-        if (r.start_edge <= edge_index) begin
+        if (r.read_edge <= edge_index + CLEAR_READ_LAG) begin
           r.optional = 1;
           finish_read(r, -1);
         end
@@ -442,7 +445,7 @@ package bisque_tf_tb_pkg;
       for (int s = 0; s < STREAMS; s++) begin
         if (record_count[r.slot][s] != WORDS || !record_ok[r.slot][s] || record_tag[r.slot][s] != tag)
           r.known = 0;
-        if (record_last[r.slot][s] > r.read_edge - DATA_MARGIN)
+        if (record_last[r.slot][s] > r.start_edge)
           r.known = 0;
       end
       r.case_index = tag;

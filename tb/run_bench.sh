@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 period_ns=0.941
-runs=(workload phase_sweep overrun core_reset apb_reset handshake_reset tables ties markers registers)
+runs=(workload phase_sweep overrun core_reset apb_reset handshake_reset tables ties markers registers run_clear)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

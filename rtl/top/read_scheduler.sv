@@ -154,8 +154,11 @@ module read_scheduler (
   assign spacing_ok = ({1'b0, since_first} + {1'b0, phase}) >= 6'd24;
   assign read_go = start & reads_enabled & spacing_ok;
 
-  // Issue row 0 after P cycles, then rows 1 to 11
-  assign issue_first = (read_go & (phase == 5'd0)) | (countdown == 5'd1);
+  // Issue row 0 after P cycles, then rows 1 to 11. Row 0 is issued only while the
+  // run bit itself is set. The feeders stop writing one cycle after it falls and
+  // row 0 reaches the buffers two cycles after it is issued, so every write ahead
+  // of an issued read is made and no read begins after the writes stop.
+  assign issue_first = run & ((read_go & (phase == 5'd0)) | (countdown == 5'd1));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
