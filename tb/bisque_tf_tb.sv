@@ -906,6 +906,31 @@ module bisque_tf_tb;
         end_run(8, 0, 8'h00, 8'h00, 0);
       end
     end
+    late_rows_at_phase0(case_next);
+  endtask
+
+  // Both streams of tiles 1 to 7 give their twelfth word at the crossing start
+  // that reads their slot, the latest that DELAY allows, so that the read at
+  // PHASE 0 takes the buffer before both rows can be written.
+  task automatic late_rows_at_phase0(int case_first);
+    logic [31:0] unused[STREAMS];
+    foreach (unused[s])
+      unused[s] = '0;
+    plan.gaps_on = 0;
+    for (int delay = 1; delay <= 3; delay++) begin
+      plan.phase16[0] = 0;
+      plan.phase16[1] = 0;
+      for (int s = 2; s < STREAMS; s++)
+        plan.phase16[s] = 16 * ((425 * delay) / 16 - 22);
+      note($sformatf("DELAY %0d at PHASE 0, stream phases in cycles:%s", delay, plan.phase_list()));
+      program_streams(0, unused);
+      program_sched(delay, 0);
+      begin_run();
+      add_traffic(8 + delay + FILLER, case_first + 20 * delay);
+      wait_read_of(7);
+      end_run(8, 0, 8'h00, 8'h00, 0);
+    end
+    plan.gaps_on = 1;
   endtask
 
   // Clear RUN at points spread over a crossing. DELAY is 1, so rows of the
@@ -968,6 +993,12 @@ module bisque_tf_tb;
       plan.phase16[s] = (s % 2 == 1) ? 64 : 32;
     configure(0);
     clear_run_trials(0, 80);
+
+    // Both rows of tiles 1 to 7 complete at the crossing start
+    for (int s = 2; s < STREAMS; s++)
+      plan.phase16[s] = 64;
+    configure(0);
+    clear_run_trials(0, 60);
   endtask
 
   // Stream contract broken

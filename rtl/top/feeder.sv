@@ -47,6 +47,16 @@ module feeder (
   logic [7:0]   odd_address;
   logic         pop_even;
   logic         pop_odd;
+  logic         write_even;
+  logic         write_odd;
+  logic         even_held;
+  logic [7:0]   even_held_address;
+  logic         odd_held;
+  logic [7:0]   odd_held_address;
+  logic         holding;
+  logic         forward_even;
+  logic         forward_odd;
+  logic         forwarding;
   logic         last_odd;
   logic         reading;
   logic         reading_first;
@@ -93,7 +103,10 @@ module feeder (
     .pop          (pop_even),
     .head_valid   (even_valid),
     .head_data    (even_data),
-    .head_address (even_address)
+    .head_address (even_address),
+    .hold         (holding),
+    .held         (even_held),
+    .held_address (even_held_address)
   );
 
   stream_input #(.ODD(1'b1)) u_odd (
@@ -117,7 +130,10 @@ module feeder (
     .pop          (pop_odd),
     .head_valid   (odd_valid),
     .head_data    (odd_data),
-    .head_address (odd_address)
+    .head_address (odd_address),
+    .hold         (holding),
+    .held         (odd_held),
+    .held_address (odd_held_address)
   );
 
   assign error_skid = |skid_error;
@@ -137,23 +153,42 @@ module feeder (
     reading_address <= read_address;
   end
 
-  // Write one queued row in each cycle without a read, alternating streams
-  assign pop_even = ~reading & even_valid & (~odd_valid | last_odd);
-  assign pop_odd = ~reading & odd_valid & (~even_valid | ~last_odd);
+  // Flag a row that still waits in its skid when the read reaches its address.
+  // At PHASE 0 the read can take the buffer before the second of two rows that
+  // complete at the crossing start is written, so that row is passed to the read
+  // register from the skid in the next cycle and not written at all.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      forward_even <= 1'b0;
+      forward_odd <= 1'b0;
+    end else begin
+      forward_even <= reading & even_held & (even_held_address == reading_address);
+      forward_odd <= reading & odd_held & (odd_held_address == reading_address);
+    end
+  end
+
+  assign forwarding = forward_even | forward_odd;
+  assign holding = reading | sampled;
+
+  // Write one queued row in each cycle without a read or a forwarded row, alternating streams
+  assign write_even = ~reading & ~forwarding & even_valid & (~odd_valid | last_odd);
+  assign write_odd = ~reading & ~forwarding & odd_valid & (~even_valid | ~last_odd);
+  assign pop_even = write_even | forward_even;
+  assign pop_odd = write_odd | forward_odd;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_odd <= 1'b0;
-    end else if (pop_even) begin
+    end else if (write_even) begin
       last_odd <= 1'b0;
-    end else if (pop_odd) begin
+    end else if (write_odd) begin
       last_odd <= 1'b1;
     end
   end
 
   // Drive the buffer
-  assign chip_enable = reading | pop_even | pop_odd;
-  assign write_enable = pop_even | pop_odd;
+  assign chip_enable = reading | write_even | write_odd;
+  assign write_enable = write_even | write_odd;
   assign address = reading ? reading_address : (odd_address | even_address);
   assign write_data = odd_data | even_data;
 
@@ -189,7 +224,7 @@ module feeder (
   );
 
   always_ff @(posedge read_clk) begin
-    read_row <= read_data;
+    read_row <= forwarding ? write_data : read_data;
   end
 
   // Register the row bus before its run to the tile

@@ -32,7 +32,12 @@ module stream_input #(
   input  logic         pop,
   output logic         head_valid,
   output logic [127:0] head_data,
-  output logic [7:0]   head_address
+  output logic [7:0]   head_address,
+
+  // Oldest row's address for the feeder's read, and a read that keeps the rows after RUN falls
+  input  logic         hold,
+  output logic         held,
+  output logic [7:0]   held_address
 );
 
   // Four rows a stream hold every row that completes during a 12-cycle read under the
@@ -66,6 +71,7 @@ module stream_input #(
   logic         push;
   logic [135:0] row_entry;
   logic [DEPTH-1:0][135:0] selected;
+  logic [DEPTH-1:0][6:0] stored_address;
   logic [135:0] head;
 
   // Register the pins
@@ -173,13 +179,15 @@ module stream_input #(
       stored <= {row_entry[135:129], row_entry[127:0]};
     end
     assign entry = {stored[134:128], ODD, stored[127:0]};
+    assign stored_address[i] = stored[134:128];
 
     // Pass the oldest row only when it is written, so that the feeder can OR both streams
     assign selected[i] = (pop && read_pointer == 2'(i)) ? entry : 136'd0;
   end
 
+  // Empty the queue when RUN falls, but only once a read that may take a row from it is over
   always_ff @(posedge clk) begin
-    if (!reset_n || !run) begin
+    if (!reset_n || (!run && !hold)) begin
       fill <= 3'd0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
@@ -204,5 +212,8 @@ module stream_input #(
   assign head_valid = run & (fill != 3'd0);
   assign head_data = head[127:0];
   assign head_address = head[135:128];
+
+  assign held = fill != 3'd0;
+  assign held_address = {stored_address[read_pointer], ODD};
 
 endmodule
