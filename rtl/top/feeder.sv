@@ -47,6 +47,7 @@ module feeder (
   logic [7:0]   odd_address;
   logic         pop_even;
   logic         pop_odd;
+  logic         write_free;
   logic         write_even;
   logic         write_odd;
   logic         even_held;
@@ -170,9 +171,12 @@ module feeder (
   assign forwarding = forward_even | forward_odd;
   assign holding = reading | sampled;
 
-  // Write one queued row in each cycle without a read or a forwarded row, alternating streams
-  assign write_even = ~reading & ~forwarding & even_valid & (~odd_valid | last_odd);
-  assign write_odd = ~reading & ~forwarding & odd_valid & (~even_valid | ~last_odd);
+  // Write one queued row in each cycle without a read or a forwarded row, alternating streams.
+  // Once RUN has fallen the skids are kept only for the read in progress, so nothing is
+  // written in the cycle after that read.
+  assign write_free = ~reading & ~forwarding & (run | ~sampled);
+  assign write_even = write_free & even_valid & (~odd_valid | last_odd);
+  assign write_odd = write_free & odd_valid & (~even_valid | ~last_odd);
   assign pop_even = write_even | forward_even;
   assign pop_odd = write_odd | forward_odd;
 
