@@ -201,7 +201,8 @@ Write skid
   The buffer is single-ported, and reads take 12 consecutive cycles of every
   crossing. Rows completed during a read wait in the write skid of their
   stream, four rows deep, and the two skids of a feeder are written to the
-  buffer in turn. Under the stream contract no row is lost at any phase. A row
+  buffer in turn. A read of a row's own slot takes the row from the skid.
+  Under the stream contract no row is lost at any phase. A row
   that still finds the skid full is dropped, and ``ERROR_SKID[t]`` is set.
 
 Reads

@@ -76,7 +76,9 @@ The buffer is single-ported. Reads take 12 consecutive cycles of each
 crossing at both LANES values, which leaves 14 or 15 cycles for writes. A
 stream gives at most one word in two cycles, so it completes at most three
 rows during a 12-cycle read, and a feeder at most six. These rows wait in the
-skid and are written when the read ends. The read scheduler is shared by the
+skid and are written when the read ends. A row that is still the oldest in its
+skid when the read reaches its own address is passed from the skid to the read
+register in place of the buffer's data, and is not written. The read scheduler is shared by the
 eight feeders and is described under Crossing framing.
 
 
@@ -240,7 +242,8 @@ reads slot (k - ``DELAY``) mod 21 in all eight buffers, beginning
 Crossing k + 21 reuses slot k, so ``DELAY`` is at most 20.
 
 A stream's twelfth word can arrive as late as 26 cycles after its marker, and
-a row completed during a read waits in the skid until the read ends. Count
+a row completed during a read waits in the skid until the read ends, unless
+that read is of its own slot, which takes it from the skid. Count
 the latency to that word when you set ``DELAY`` by the rule in Bisque-TF
 interface, Crossing alignment.
 
