@@ -25,7 +25,7 @@ if {[llength $held]} {
 # wire across the tile: a BUFx4 in RVT missed by 10 ps at placement, a BUFx6f in LVT met it
 # with 19 ps to spare.
 set count 0
-foreach port [get_ports -quiet {wrap_west_in[*] wrap_east_in[*]}] {
+foreach port [get_ports -quiet {wrap_west_in* wrap_east_in*}] {
   set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]

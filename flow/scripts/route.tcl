@@ -39,9 +39,17 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100 {*}$setup_repair -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
+  if {[info exists hold_repair_inputs]} {
+    source /opt/signoff/sdc.tcl
+    lassign $hold_repair_inputs repair_ports repair_delay budget_delay
+    set_input_delay {*}[at_mean_arrival clk] -min $repair_delay [get_ports $repair_ports]
+  }
   # Go on when repair reaches its buffer limit (RSZ-0060), and keep the cells it added
   if {$route_hold_repair && [catch {repair_timing -hold {*}$hold_repair -verbose} message]} {
     puts "WARNING: hold repair stopped: $message"
+  }
+  if {[info exists hold_repair_inputs]} {
+    set_input_delay {*}[at_mean_arrival clk] -min $budget_delay [get_ports $repair_ports]
   }
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -skip_buffer_removal {*}$setup_repair -verbose
