@@ -128,7 +128,7 @@ CI run ci-23 (58f3b87) passed 10 of 10 checks in 8 minutes.
 
 ## RTL freeze
 
-The RTL is frozen at commit 39c6b0a, the last commit that changed rtl/. The
+The RTL is frozen at commit 9d6581a, the last commit that changed rtl/. The
 first pass to GDS called for one RTL change, from the RTL check of the top's
 first sign-off run (top-signoff-1): the row queues stored the lowest address
 bit of each row, which is the stream's parity, a constant. Synthesis removed
@@ -139,12 +139,37 @@ exchange hold, the skew and the port buffers are matters of the clock trees,
 the budgets and the flow. Any later change to rtl/ needs a reason from a
 report, a review or a failing test, named in its commit.
 
+After the freeze at 39c6b0a, five function faults of the top were mended,
+each with a bench case that failed on the old RTL and passes now
+(runs/function_mends.rst). Each commit names the rule that the fault broke:
+
+| Commit | Fault | Rule | Bench case (run) |
+|---|---|---|---|
+| d764fd0 | A read began after RUN was cleared | Bisque-TF interface, Configuration timing, `RUN` | clear_run_trials (run_clear) |
+| ab3b0e8, 9d6581a | At PHASE 0 a row completed at the crossing start was read stale | Bisque-TF interface, Crossing alignment | late_rows_at_phase0 (phase_sweep), clear_run_trials (run_clear) |
+| f4c4453 | A table write answered with PSLVERR in a core reset was written | Bisque-TF interface, Resets | test_core_reset_table_write (core_reset) |
+| 85e5dd0 | `cand_data` held a frame word for one cycle at a core reset | Bisque-TF interface, Frame | test_core_reset_frame_start (core_reset) |
+| 6cb9981 | An ignored stream-0 marker left `ERROR_WORDS[0]` clear | Bisque-TF specification, Lost and displaced markers | test_ignored_markers (markers) |
+
+Both levels were then built again from an empty build folder with these
+mends and with the tile's wrap buffers at their pins.
+
 | Level | Outline | Area | Sign-off's die_area_um2 |
 |---|---|---|---|
 | tau_tile | 52.272 x 103.68 um | 5,419.6 um2 | 5,419.6 (runs tile-signoff-9 and tile-signoff-10) |
 | bisque_tf | 497.232 x 205.74 um | 102,300.5 um2 | 102,300.5 (runs top-signoff-1 and top-signoff-2) |
 
 ## Status
+
+At commit 3595d35 both levels were built again from an empty build folder,
+with the five function mends (RTL freeze above) and the tile's wrap
+feedthrough buffers at their input pins (runs/wrap_inputs.rst). The tile of
+that build gives SIGNOFF PASS with 27 checks: setup +6.4 ps at SS, hold
++3.1 ps at FF, 2.96 mW (tile-signoff-18). The top of that build was routed
+(top-route-16, 0 violations) and its ECO routed again to 0 violations
+(top-eco-19); its sign-off run and the own checks of that build had not
+ended when this paragraph was written. The rest of this section and the
+table above describe the previous build (flow of 3f60b1c, RTL of 39c6b0a).
 
 The block is not signed off. The tile gives SIGNOFF PASS (tile-signoff-17).
 The top gives SIGNOFF FAIL (top-signoff-9): 27 checks pass, among them DRC,
@@ -253,15 +278,12 @@ attempts made):
   no difference at the ports for any legal input by a random comparison, not
   a proof (runs/mutants_baseline.rst).
 
-## Release 1.1
+## Releases
 
-Release 1.1 is the commit that carries this section. It describes the block
-as built and checked by `make signoff` at 3f60b1c (tile-signoff-17, top-signoff-9,
-own-checks-14), whose flow, constraints and RTL it keeps unchanged. Against
-release 1.0 (commit d60cb49, the build at 60b0ac4) it closes the slew at the
-tile inputs, and it traces the views' wrap difference to its cause. Because
-the top is not signed off, the release bars of `signoff run --release` were
-not applied to it. The release contains:
+Release 1.1 is commit bf2fdbe and release 1.0 commit d60cb49. Both
+describe the block at the RTL of 39c6b0a, before the five function mends
+and the tile's wrap buffers, and neither was signed off at the top. The
+current commit is not a release. A release contains:
 
 - The RTL of both levels (rtl/), the testbench (tb/), the reference model
   and its generated cases (model/, tests/).
