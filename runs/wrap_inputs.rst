@@ -99,8 +99,14 @@ The rebuild at 3595d35, whose port buffering finds the wrap inputs by a glob
 that also serves the top, wrote the same placement, and every later tile
 stage was up to date by content.
 
-Not checked here
-----------------
+Result
+------
 
-Sign-off of tile-route-12 and the views check against flat timing are in the
-``make signoff`` run that follows (runs/README.rst).
+The tile of tile-route-12 gives SIGNOFF PASS (tile-signoff-18): setup
++6.4 ps at SS, hold +3.1 ps at FF. In the views check of own-checks-15 every
+wrap input is within 10 ps of flat timing (the worst 9.3 ps), where 32 of 54
+had missed on the build before. The wrap outputs still miss: 6 port groups at
+SS and 5 at FF, the view's earliest arrival up to 17.6 ps later than flat.
+The wire across the tile now lies behind the buffer, inside the output arc.
+Flat timing of both wraps at SS gives +249.5 ps west and +270.9 ps east,
+against +167.9 and +164.5 ps on the build before.

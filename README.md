@@ -178,7 +178,11 @@ Closed:
   2.96 mW (tile-signoff-18).
 - Hold of the top at every corner, +1.4 ps at FF with the ECO's delay cells,
   and slew at every tile input (top-signoff-10).
-- Four-state reset of the RTL and both netlists (own-checks-15).
+- Four-state reset of the RTL and both netlists, scan shift through all 84
+  chains of the top (21,504 bits) and the 8 of the tile, SLVT at 18.31% of
+  the top's cell area and 17.76% of the tile's, the tile's hold cells at
+  5.54%, its utilization of 61.89% on the floorplan and the latency of 56
+  cycles (own-checks-15).
 - The project's own checks, each shown failing on a planted fault. The new
   placement check of the wrap buffers (flow/scripts/check_wrap_buffers.tcl)
   failed on the globally placed tile with 56 misses before it passed.
@@ -201,10 +205,15 @@ attempts made):
   one BUFx24 on the same select tree.
 - Static IR drop of the top: 1.7111% on VDD against 1.5% (1.5104% on the
   build before), after three attempts on earlier builds.
-- The own checks of this build (own-checks-15): their results stand in
-  signoff/pending and runs/README.rst. On the build before they missed skew
-  (107.9 ps against 100 ps) and the tile views against flat timing (24 port
-  groups, most at the wrap inputs, whose cause the wrap buffers address).
+- Own checks of this build (own-checks-15), each in signoff/pending: skew
+  over all core flops 115.3 ps at SS against 100 ps (top flops 86.1 ps,
+  memory clock pins 53.6 ps, tile clock pins 23.9 ps); flat timing fails on
+  the same setup miss (-62.7 ps) and passes hold (+1.4 ps at FF, +3.1 ps in
+  shift), the wraps (+249.5 ps west, +270.9 ps east at SS) and the exchange
+  (hold +61.7 ps or more); the top's hold cells take 8.87% of its cell area
+  against under 8%; the tile views differ from flat timing by more than
+  10 ps on 6 port groups at SS and 5 at FF, all at the wrap outputs, by up to
+  17.6 ps (24 and 18 groups on the build before, most at the wrap inputs).
 - The hand-off views were not written again from this build (`make
   handoff`); the last ones (handoff-3) came from the build before.
 - One surviving mutant of the top and three of the tile, each shown to make
