@@ -115,8 +115,7 @@ that build (own-checks-15) are listed under Status.
 | Coverage | 90% of lines and branches | pass | pass (99.40% of lines, 99.26% of branches in top-function-2) | tile-signoff-18, top-signoff-10 |
 | Mutants | 26 of 30, 14 of 20 | pass | pass (30 of 30, 19 of 20 in top-function-2) | tile-signoff-18, top-signoff-10 |
 
-CI run ci-24 (3595d35) passed 10 of 10 checks in 13 minutes, niced beside
-the build.
+CI run ci-25 (14a6986) passed 10 of 10 checks in 9 minutes.
 
 ## RTL freeze
 
@@ -188,8 +187,8 @@ Closed:
   failed on the globally placed tile with 56 misses before it passed.
 - `make signoff` in one command, with the own checks inside it, run at
   3595d35 on a build folder that this machine began empty.
-- CI. Run ci-24 (commit 3595d35) passed 10 of 10 checks in 13 minutes from
-  a clean clone with an empty HOME.
+- CI. Run ci-25 (commit 14a6986) passed 10 of 10 checks in 9 minutes from a
+  clean clone with an empty HOME.
 
 Open (signoff/pending lists each item with its figure, cause and the
 attempts made):
