@@ -272,6 +272,170 @@ foreach line $lines {
 }
 puts "ECO: [dict size $resized] drivers made stronger for slew"
 
+# Hold cells that the routed top does not need. The tree and global-route stages repair hold
+# on estimated wires, with margins of 6 and 15 ps, and the tower inputs' budgets set their
+# reference register's early clock against the capturing register's late one, so on the routed
+# top most of their cells hold far more than the ECO's margin asks: tower_data[984] had six
+# cells and 62.4 ps of hold at FF (runs/layout_causes.rst). Each chain of such cells in series
+# gets a budget of the least hold slack through it, at either corner in shift mode, less the
+# margin, and its slowest cells at FF are taken out within that budget. Their delays are then
+# annotated to zero at both corners, and every such cell on a path that holds under the margin
+# at either corner is put back, until none is. The delay cells below are chosen on that timing,
+# and flow/scripts/eco_apply.tcl takes the cells out. A cell stays where its output drives a
+# port, or where another load of its input net has under 20 ps of setup at SS, because taking
+# it out puts its wire on that net. The tile's ECO is not in the chain to its final database,
+# so only the top takes cells out.
+set removals {}
+proc leaf_name {name} {
+  return [lindex [split $name /] end]
+}
+proc zero_delays {cells} {
+  global build
+  set path $build/eco_removals.sdf
+  set output [open $path w]
+  puts $output "(DELAYFILE (SDFVERSION \"3.0\") (DESIGN \"[get_name [current_design]]\") (DIVIDER /) (TIMESCALE 1ps)"
+  foreach inst $cells {
+    puts $output "(CELL (CELLTYPE \"[[$inst getMaster] getName]\") (INSTANCE [string map {[ \\[ ] \\] . \\.} [$inst getName]]) (DELAY (ABSOLUTE (IOPATH A Y (0:0:0) (0:0:0)))))"
+  }
+  puts $output ")"
+  close $output
+  sta::remove_delay_slew_annotations
+  if {[llength $cells]} {
+    foreach corner {slow fast} {
+      read_sdf -scene $corner $path
+    }
+  }
+}
+if {$design eq "bisque_tf"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set hold_cells [dict create]
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [leaf_name [$inst getName]]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      fail "hold cell [$inst getName] has no A or Y net"
+    }
+    set name [string map {[ \\[ ] \\]} [$inst getName]]
+    set y [get_pins $name/Y]
+    set a [get_pins $name/A]
+    set slack [get_property $y slack_min]
+    set delay [expr {min([get_property $y arrival_min_rise] - [get_property $a arrival_min_rise],
+      [get_property $y arrival_min_fall] - [get_property $a arrival_min_fall])}]
+    if {![string is double -strict $slack] || ![string is double -strict $delay] || $slack > 1e6} {
+      fail "hold cell [$inst getName] is not timed"
+    }
+    # Cells that stay: an output to a port, or a neighbour on the input net short of setup
+    set stays [expr {[llength [[$output getNet] getBTerms]] > 0}]
+    foreach iterm [[$input getNet] getITerms] {
+      if {$stays || [$iterm getInst] eq $inst || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set setup [get_property $pin slack_max]
+      if {[string is double -strict $setup] && $setup < 20.0} {
+        set stays 1
+      }
+    }
+    if {$stays} {
+      incr kept
+    }
+    dict set hold_cells [$inst getName] [list $inst $slack $delay [$input getNet] [$output getNet] $stays]
+  }
+  # Chains: back from each cell while its input net is the single load of another hold cell,
+  # then forward while its output net has a single load that is a hold cell
+  set seen [dict create]
+  set chains 0
+  foreach name [dict keys $hold_cells] {
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    set head $name
+    while {1} {
+      set net [lindex [dict get $hold_cells $head] 3]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set previous [[$driver getInst] getName]
+      if {![dict exists $hold_cells $previous] || [dict exists $seen $previous] || $previous eq $name} {
+        break
+      }
+      set head $previous
+    }
+    set chain {}
+    set current $head
+    while {1} {
+      lappend chain $current
+      dict set seen $current 1
+      set net [lindex [dict get $hold_cells $current] 4]
+      set loads [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]]
+      if {[llength $loads] != 1 || ![[lindex $loads 0] isInputSignal]} {
+        break
+      }
+      set next [[[lindex $loads 0] getInst] getName]
+      if {![dict exists $hold_cells $next] || [dict exists $seen $next]} {
+        break
+      }
+      set current $next
+    }
+    incr chains
+    set budget [expr {[tcl::mathfunc::min {*}[lmap cell $chain {lindex [dict get $hold_cells $cell] 1}]]
+      - $eco_hold_margin}]
+    set delays [lmap cell $chain {list $cell [lindex [dict get $hold_cells $cell] 2]}]
+    foreach item [lsort -real -decreasing -index 1 $delays] {
+      set cell [lindex $item 0]
+      lassign [dict get $hold_cells $cell] inst slack delay input output stays
+      if {!$stays && $delay <= $budget} {
+        set budget [expr {$budget - $delay}]
+        dict set removals $cell $inst
+      }
+    }
+  }
+  puts "ECO: [dict size $hold_cells] hold cells in $chains chains, $kept kept for a port or a setup neighbour,\
+    [dict size $removals] within their chains' budgets"
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    zero_delays [dict values $removals]
+    set back 0
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100000 \
+        -endpoint_path_count 4 -unique_paths_to_endpoint] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set name [string map {\\ ""} $name]
+        if {[dict exists $removals $name]} {
+          dict unset removals $name
+          incr back
+        }
+      }
+    }
+    puts [format "ECO: removal pass %d put back %d hold cells; %d to take out, hold %.1f ps" $pass $back \
+      [dict size $removals] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    if {!$back} {
+      break
+    }
+  }
+  if {$back} {
+    zero_delays {}
+    set removals {}
+    puts "ECO: WARNING: the removal passes did not settle, so no hold cell is taken out"
+  }
+  set area 0.0
+  foreach inst [dict values $removals] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  puts [format "ECO: %d hold cells of %.2f um2 to take out" [dict size $removals] $area]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  report_slacks "With the hold cells to take out at zero delay"
+}
+
 # Hold: collect up to four distinct paths an endpoint that miss at either corner, in shift
 # mode, which holds the functional paths too. Each keeps its input pins from the endpoint back.
 set hold_paths {}
@@ -370,9 +534,10 @@ proc cell_delay {check corner size pin} {
 }
 
 # A delay cell may drive any standard cell's input on the path whose net no port drives and
-# no clock uses, and the endpoint itself. It never drives a hardened block's input, because
-# an HB1xp67 within 4.3 um of a tile scan input gave 88.0 ps of slew at SS against 60
-# (top-signoff-8): such an endpoint gets a BUFx4f in SLVT between the delay cell and the pin.
+# no clock uses, other than a hold cell taken out above, and the endpoint itself. It never
+# drives a hardened block's input, because an HB1xp67 within 4.3 um of a tile scan input gave
+# 88.0 ps of slew at SS against 60 (top-signoff-8): such an endpoint gets a BUFx4f in SLVT
+# between the delay cell and the pin.
 # The room for a cell's delay is the pin's worst setup slack at SS, less the margin and any
 # such buffer.
 set buffered [dict create]
@@ -381,7 +546,7 @@ foreach line $slew_buffers {
 }
 set rooms [dict create]
 proc setup_room {name endpoint} {
-  global rooms buffered eco_setup_margin slew_buffer_delay
+  global rooms buffered eco_setup_margin slew_buffer_delay removals
   if {[dict exists $rooms $name]} {
     return [dict get $rooms $name]
   }
@@ -390,7 +555,7 @@ proc setup_room {name endpoint} {
   set master [$inst getMaster]
   set net [get_nets -of_objects $pin]
   set room ""
-  if {$name eq $endpoint || (![$master isBlock] && ![$inst isDoNotTouch]
+  if {$name eq $endpoint || (![$master isBlock] && ![$inst isDoNotTouch] && ![dict exists $removals [$inst getName]]
       && ![llength [get_ports -quiet -of_objects $net]] && ![get_property $pin is_clock]
       && [string match *_ASAP7_75t_* [$master getName]])} {
     set room [expr {[get_property $pin slack_max] - $eco_setup_margin}]
@@ -510,7 +675,13 @@ dict for {net groups} $split_nets {
   }
 }
 close $output
+set output [open $build/eco_removals.txt w]
+foreach name [dict keys $removals] {
+  puts $output $name
+}
+close $output
 report_slacks "After the swaps, on the same parasitics"
-puts "ECO: [llength $swaps] swaps, [llength $holds] delay cells, [llength $slew_buffers] slew buffers and [dict size $split_nets] split nets for flow/scripts/eco_apply.tcl"
+puts "ECO: [llength $swaps] swaps, [llength $holds] delay cells, [llength $slew_buffers] slew buffers,\
+  [dict size $split_nets] split nets and [dict size $removals] hold cells to take out for flow/scripts/eco_apply.tcl"
 puts [exec cat $report]
 exec openroad -no_splash -exit -threads [thread_count] flow/scripts/eco_apply.tcl >@ stdout 2>@ stderr

@@ -5,8 +5,9 @@
 # fresh read of the routed database: eco_swaps.txt holds one "instance master moved" line a
 # swap, where moved is 1 for a new footprint, eco_holds.txt one "pin size" line a delay
 # cell HB<size>xp67, eco_buffers.txt one "pin master" line a buffer that drives a hardened
-# block's input for its slew limit, and eco_splits.txt one "x y pins" line a group of a net's
-# loads to put behind a buffer of its own. On the tile only the nets of new and moved cells and of the cells within
+# block's input for its slew limit, eco_splits.txt one "x y pins" line a group of a net's
+# loads to put behind a buffer of its own, and eco_removals.txt one line a hold cell to take
+# out. On the tile only the nets of new and moved cells and of the cells within
 # 1 um of them are routed again, and every other wire stays as the router left it; the top is
 # routed again in full on its guides (see below).
 source flow/scripts/common.tcl
@@ -30,11 +31,35 @@ set swaps [read_lines $build/eco_swaps.txt]
 set holds [read_lines $build/eco_holds.txt]
 set buffers [read_lines $build/eco_buffers.txt]
 set splits [read_lines $build/eco_splits.txt]
+set removals [read_lines $build/eco_removals.txt]
 set moved [dict create]
 set count 0
-if {[llength $holds] || [llength $buffers] || [llength $splits] || [lsearch -index 2 $swaps 1] >= 0} {
+if {[llength $holds] || [llength $buffers] || [llength $splits] || [llength $removals]
+    || [lsearch -index 2 $swaps 1] >= 0} {
   global_route -start_incremental
 }
+
+# Take out the hold cells that the ECO found unneeded: the loads of each go to its input net
+foreach name $removals {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+    fail "eco_removals.txt names $name, which the routed database lacks as a cell with A and Y"
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+    fail "eco_removals.txt names $name, whose nets cannot be joined"
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "ECO: [llength $removals] hold cells taken out"
 foreach line $swaps {
   lassign $line name master_name move
   set inst [$block findInst $name]
@@ -49,7 +74,8 @@ foreach line $swaps {
   incr count
 }
 puts "ECO: $count swaps applied, [dict size $moved] with a new footprint"
-if {![llength $holds] && ![llength $buffers] && ![llength $splits] && ![dict size $moved]} {
+if {![llength $holds] && ![llength $buffers] && ![llength $splits] && ![llength $removals]
+    && ![dict size $moved]} {
   write_db $build/eco.odb
   puts "ECO: no new cell and no new footprint, so no wire changes; written to $build/eco.odb"
   exit
