@@ -290,10 +290,10 @@ proc leaf_name {name} {
   return [lindex [split $name /] end]
 }
 proc zero_delays {cells} {
-  global build
+  global build design
   set path $build/eco_removals.sdf
   set output [open $path w]
-  puts $output "(DELAYFILE (SDFVERSION \"3.0\") (DESIGN \"[get_name [current_design]]\") (DIVIDER /) (TIMESCALE 1ps)"
+  puts $output "(DELAYFILE (SDFVERSION \"3.0\") (DESIGN \"$design\") (DIVIDER /) (TIMESCALE 1ps)"
   foreach inst $cells {
     puts $output "(CELL (CELLTYPE \"[[$inst getMaster] getName]\") (INSTANCE [string map {[ \\[ ] \\] . \\.} [$inst getName]]) (DELAY (ABSOLUTE (IOPATH A Y (0:0:0) (0:0:0)))))"
   }
@@ -330,12 +330,16 @@ if {$design eq "bisque_tf"} {
     }
     # Cells that stay: an output to a port, or a neighbour on the input net short of setup
     set stays [expr {[llength [[$output getNet] getBTerms]] > 0}]
-    foreach iterm [[$input getNet] getITerms] {
-      if {$stays || [$iterm getInst] eq $inst || ![$iterm isInputSignal]} {
+    foreach bterm [[$input getNet] getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} {
+        set stays 1
+      }
+    }
+    foreach load [get_pins -of_objects [get_nets -of_objects $a] -filter "direction == input"] {
+      if {$stays || $load eq $a} {
         continue
       }
-      set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-      set setup [get_property $pin slack_max]
+      set setup [get_property $load slack_max]
       if {[string is double -strict $setup] && $setup < 20.0} {
         set stays 1
       }
