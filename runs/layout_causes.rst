@@ -1,12 +1,14 @@
-Causes of the top's skew and hold-cell misses
-=============================================
+Causes of the top's skew and hold-cell misses, and their mends
+==============================================================
 
 Runs layout-probe-1 to layout-probe-5: OpenSTA sessions, one corner each
 unless named, on the final database and SPEF of top-signoff-12 (the top of
 the 3595d35 rebuild on the tile of tile-route-12), with the constraints of
 e40cc5b. They changed no file of the build. They explain two of the own
 checks' misses of own-checks-16 and try the size of a mend on the routed
-top; no layout was built from them.
+top; no layout was built from them. The last two sections record the top
+built again with the mends, from its placement to its sign-off
+(top-place-12 to top-signoff-13).
 
 Tile clock pins
 ---------------
@@ -189,8 +191,8 @@ before any ECO (layout-probe-6, midway between early and late):
 The halves no longer split. With each tile's flops as far from its pin as
 in own-checks-16 (195.8 to 240.9 ps), the skew over all core flops would be
 about 90 ps on top-route-17 against 117 ps read the same way on
-top-route-16. The own check has not run on it: the top has no ECO, hold
-swaps or final database yet. The memory clock pins still spread over 50 ps.
+top-route-16. The own check on its final database follows below. The memory
+clock pins still spread over 50 ps.
 
 The global route stage of the same top (top-route-17) shows where the
 excess of the routed top comes from. Its estimate read the tower inputs
@@ -202,11 +204,78 @@ top-route-12); on the routed top of top-signoff-12 most of the stages' cells
 lie on paths with 30 ps or more to spare, so for most paths the estimate
 errs the other way, and the margin adds delay to thousands of them.
 
-Not tried here
---------------
+Hold cells taken out by the ECO (top-grid-2 to top-signoff-13)
+---------------------------------------------------------------
 
-- Hold cells: take the tree and route stages' hold cells that the routed top
-  does not need out before the ECO's hold repair, which then times the rest
-  with delay cells at their load on the routed parasitics, at both corners.
-- Both change the top from its clock tree on, and are judged only by a
-  routed top and the own checks.
+The top's timing ECO (flow/scripts/eco.tcl) now takes out, on its own
+extraction of the routed top, the tree and route stages' hold cells that
+the routed hold does not need, before it chooses its delay cells. Each chain
+of hold cells in series gets a budget of its least hold slack at either
+corner in shift mode, less the ECO's 10 ps hold margin, and its slowest
+cells at FF go within that budget. Their delays are annotated to zero at
+both corners, and every such cell on a path that then holds under the
+margin is put back, pass by pass, until none is. The delay cells are chosen
+on that timing, and flow/scripts/eco_apply.tcl joins each cell's output net
+to its input net before the full route. A cell stays where it drives a
+port, or where another load of its input net has under 20 ps of setup
+at SS.
+
+The first two runs stopped in the new code (top-eco-23, a pin looked up by
+its escaped name; top-eco-24, the SDF header). top-eco-25, on the routed
+top of top-route-17 with its M8 straps (top-grid-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Routed top before the ECO, own extraction
+     - setup -17.9 ps at SS, hold -12.5 ps at either corner in shift mode
+   * - Hold cells of the tree and route stages
+     - 8,831 in 7,269 chains, none kept for a port or a setup neighbour
+   * - Within their chains' budgets
+     - 2,628
+   * - Put back by the first pass, by the second
+     - 1,687, 0
+   * - Taken out
+     - 941 cells of 77.70 um2
+   * - Delay cells added on the hold paths within 10 ps
+     - 1,234 (1,645 on the previous top, top-eco-22)
+   * - Full route
+     - 0 violations after eight passes, 74.7 min at 12 threads
+   * - Hold swaps (top-hold-swap-2)
+     - none: setup +4.7 ps and hold +3.9 ps on its own extraction
+
+On its final database, with the tile of tile-route-14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous top (own-checks-16, top-signoff-12)
+     - This top (metrics-18, skew-18, top-signoff-13)
+   * - Hold cells
+     - 11,163 of 983.93 um2, 8.87% of 11,097.5 um2
+     - 9,124 of 836.48 um2, 7.63% of 10,959.7 um2
+   * - Skew over all core flops, SS
+     - 118.1 ps
+     - 92.0 ps (77.6 ps at FF)
+   * - Top flops, SS
+     - 86.1 ps
+     - 75.7 ps
+   * - Tile clock pins, SS
+     - 25.5 ps
+     - 10.5 ps (9.4 ps at FF)
+   * - Memory clock pins, SS
+     - 54.3 ps
+     - 50.4 ps (39.1 ps at FF)
+   * - Sign-off
+     - SIGNOFF PASS, setup +8.3 ps, hold +2.0 ps
+     - SIGNOFF PASS, setup +4.5 ps, hold +3.9 ps
+
+The skew over all core flops runs from u_tile_7's earliest flop (413.4 ps)
+to u_feeder_3/row_data[95] (505.4 ps), within the 100 ps target. The skew
+check still fails on the 12 memory clock pins, whose spread the tree's
+memory feeds leave at 50.4 ps at SS against their 20 ps allowance: the
+pins lead the top flops' mean by 67.2 to 117.6 ps at SS and 34.6 to 73.7 ps
+at FF, and the tile tree in pairs did not change them.

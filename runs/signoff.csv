@@ -2,19 +2,19 @@ name,figure,value
 bisque_tf,bench_cycles,41156
 bisque_tf,bench_frame_interval_ns,24.9953
 bisque_tf,bench_latency_cycles,56
-bisque_tf,cell_area_um2,11098.8
+bisque_tf,cell_area_um2,10961
 bisque_tf,core_area_um2,101542
 bisque_tf,die_area_um2,102301
 bisque_tf,excepted_endpoints,324
 bisque_tf,exceptions,16
-bisque_tf,hold_slack_ns,0.002017
+bisque_tf,hold_slack_ns,0.003942
 bisque_tf,max_delays_ns,0.941
 bisque_tf,period_ns,0.941
-bisque_tf,power_mw,68.6285
-bisque_tf,setup_slack_ns,0.008266
+bisque_tf,power_mw,68.7446
+bisque_tf,setup_slack_ns,0.00453
 bisque_tf,synth_cells,45889
 bisque_tf,timed_endpoints,71246
-bisque_tf,wire_length_um,570118
+bisque_tf,wire_length_um,563101
 tau_tile,bench_cycles,41156
 tau_tile,bench_frame_interval_ns,24.9953
 tau_tile,bench_latency_cycles,56
