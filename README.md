@@ -128,7 +128,7 @@ runs/eco_grid.rst the ECO and straps before it.
 | Coverage | 90% of lines and branches | pass | pass (100% of lines, 99.63% of branches) | tile-signoff-21, top-signoff-13 |
 | Mutants | 26 of 30, 14 of 20 | pass | pass (30 of 30, 19 of 20) | tile-signoff-21, top-signoff-13 |
 
-CI run ci-27 (9675c13) passed 10 of 10 checks in 10 minutes.
+CI run ci-28 (7d1ea0a) passed 10 of 10 checks in 9 minutes.
 
 ## RTL freeze
 
@@ -180,8 +180,9 @@ Closed:
   reference model with its generated cases, the feeder cycle model and the
   integration notes (doc/integration.rst). The interface states the RUN,
   PHASE[0], reset and APB transfer rules as built. The pin order
-  (doc/pin_order.rst) was generated from the final databases of the build
-  at 3595d35 (pin-order-5). The later stages of the top moved no pin.
+  (doc/pin_order.rst) was generated from the final databases of
+  tile-route-14 and top-signoff-13 (pin-order-6); every pin stands where it
+  stood in pin-order-5.
 - The RTL of both levels at full size, frozen at 9d6581a, with the five
   function mends listed under RTL freeze. The bench passes all 11 runs,
   bit-exact against the model, with 100% of lines and 99.63% of branches
@@ -225,7 +226,7 @@ Closed:
 - The hand-off views of both routed levels, written by `make handoff` from
   the tile of tile-route-14 and the top of top-signoff-13 and held to each
   other by flow/check_handoff.py (handoff-5).
-- CI. Run ci-27 (commit 9675c13) passed 10 of 10 checks in 10 minutes from a
+- CI. Run ci-28 (commit 7d1ea0a) passed 10 of 10 checks in 9 minutes from a
   clean clone with an empty HOME.
 
 Open (signoff/pending lists each item with its figure, cause and the
