@@ -278,4 +278,12 @@ to u_feeder_3/row_data[95] (505.4 ps), within the 100 ps target. The skew
 check still fails on the 12 memory clock pins, whose spread the tree's
 memory feeds leave at 50.4 ps at SS against their 20 ps allowance: the
 pins lead the top flops' mean by 67.2 to 117.6 ps at SS and 34.6 to 73.7 ps
-at FF, and the tile tree in pairs did not change them.
+at FF, and the tile tree in pairs did not change them. The spread is there
+at the tree stage already. flow/bisque_tf/clock_tree.tcl hangs each memory
+on the tree through a buffer chain of its own, all aimed at 402.2 ps at SS
+in top-cts-17, and its log gives the pins after the last pass on estimated
+wires at 375.1 ps (u_feeder_6) to 429.8 ps (u_feeder_5), 54.7 ps apart; five
+of the twelve chains were laid again from an earlier pass. The chain's
+stage delay is measured on one tap and applied to the tap that the next
+pass picks, so the passes do not settle within the 8 ps that the stage
+asks for.

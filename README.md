@@ -237,8 +237,10 @@ attempts made):
   machine.
 - The 12 memory clock pins spread over 50.4 ps at SS and 39.1 ps at FF
   against their allowance of 20 ps, so the skew check fails although the
-  skew over all core flops is within 100 ps (own-checks-18). The cause of
-  their spread on the routed top has not been traced.
+  skew over all core flops is within 100 ps (own-checks-18). The spread
+  arises at the tree stage: the memories' own buffer chains, all aimed at
+  402.2 ps at SS, landed from 375.1 to 429.8 ps on estimated wires after
+  the stage's three passes (top-cts-17).
 - The tile views differ from flat timing by more than 10 ps on 17 port
   groups at SS and 7 at FF, by up to 22.8 ps (u_tile_7/wrap_east_out[0],
   earliest arrival, optimistic), against 6 and 5 groups and 17.6 ps on the
