@@ -170,9 +170,10 @@ and the top with 29 (top-signoff-13), among them DRC, LVS, routing, IR,
 timing at every corner in both modes, gate-level simulation, the bench,
 coverage and mutants. Both were run stage by stage on one build folder;
 no `make signoff` from an empty build folder has run on this commit.
-signoff/pending holds no item of the sign-off command. One of the
-project's own checks still fails (skew, on the memory clock pins alone,
-listed below), so the block is not yet ready for release.
+signoff/pending holds no item of the sign-off command. Two of the
+project's own checks still fail (skew, on the memory clock pins alone, and
+the tile views against flat timing, listed below), so the block is not yet
+ready for release.
 
 Closed:
 
