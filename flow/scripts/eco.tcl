@@ -310,6 +310,10 @@ if {$design eq "bisque_tf"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set hold_cells [dict create]
   set kept 0
+  set swapped_cells [dict create]
+  foreach swap $swaps {
+    dict set swapped_cells [lindex $swap 0] 1
+  }
   foreach inst [$block getInsts] {
     if {![string match hold* [leaf_name [$inst getName]]]} {
       continue
@@ -328,8 +332,9 @@ if {$design eq "bisque_tf"} {
     if {![string is double -strict $slack] || ![string is double -strict $delay] || $slack > 1e6} {
       fail "hold cell [$inst getName] is not timed"
     }
-    # Cells that stay: an output to a port, or a neighbour on the input net short of setup
-    set stays [expr {[llength [[$output getNet] getBTerms]] > 0}]
+    # Cells that stay: one swapped above, an output to a port, or a neighbour on the input net
+    # short of setup
+    set stays [expr {[dict exists $swapped_cells [$inst getName]] || [llength [[$output getNet] getBTerms]] > 0}]
     foreach bterm [[$input getNet] getBTerms] {
       if {[$bterm getIoType] ne "INPUT"} {
         set stays 1
@@ -399,7 +404,7 @@ if {$design eq "bisque_tf"} {
       }
     }
   }
-  puts "ECO: [dict size $hold_cells] hold cells in $chains chains, $kept kept for a port or a setup neighbour,\
+  puts "ECO: [dict size $hold_cells] hold cells in $chains chains, $kept kept for a swap, a port or a setup neighbour,\
     [dict size $removals] within their chains' budgets"
   for {set pass 1} {$pass <= 8} {incr pass} {
     zero_delays [dict values $removals]
