@@ -363,3 +363,70 @@ FF. ``u_tile_1/scan_out[2]`` reads 13.1 ps late at SS, as in views-4. Its
 Not run: views.tcl for the top (``make top-views``), since this build folder
 holds no routed top database. The typical view was written but is not timed
 by check-views.
+
+Wrap chain on the tile of tile-route-14 (views-cause-1)
+-------------------------------------------------------
+
+With the feedthrough buffer at each wrap input pin, the check-views figures
+of own-checks-18 grew along the east-going wrap, tile by tile. At SS the
+earliest fall arrival of ``wrap_east_out[0]`` reads, view less flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Flat (ps)
+     - View (ps)
+     - View less flat (ps)
+   * - u_tile_0
+     - 541.90
+     - 552.49
+     - +10.6
+   * - u_tile_1
+     - 588.33
+     - 600.67
+     - +12.3
+   * - u_tile_4
+     - 727.64
+     - 745.24
+     - +17.6
+   * - u_tile_7
+     - 866.93
+     - 889.73
+     - +22.8
+
+Run views-cause-1 timed one wrap path (bit 0, SS, functional mode) stage
+by stage in the flat session and in the view session of flat_timing.tcl, on
+the same databases. Three parts add up to these figures:
+
+- The views carry only a latest arc through the wrap feedthrough, because
+  views.tcl writes earliest arcs only for clocked outputs. Each tile's
+  earliest delay reads 48.02 ps in the view against 46.43 ps flat, so every
+  tile adds 1.74 ps at the earliest and 0.41 ps at the latest. Of the
+  1.84 ps before derating, 0.78 ps comes from the smaller earliest pin
+  capacitances inside the tile, 0.67 ps from the input slew (31.70 ps in
+  the view against 29.24 ps flat) and 0.33 ps from the neighbour's wrap
+  input pin.
+- Flat timing reads a tile output at its driver inside the tile, and the
+  view at the port. The wrap driver ``place708`` reaches the far-side port
+  through the tile's own 10.1 fF wire, which the view's arc includes. This
+  puts 7.6 ps (earliest) to 8.8 ps (latest) on every wrap output figure.
+- The launch from ``u_tile_0`` adds 1.7 ps once.
+
+So the first tile reads +10.6 ps and the last +22.8 ps. The same path sets
+the hold slack of every tile's ``wrap_east_in[0]`` (from ``u_tile_0``
+``u_west_link.link_out[0]`` to ``u_tile_7`` ``u_east_link.receive_data[0]``),
+which the view reads 14.3 ps optimistic. ``u_tile_1/scan_out[0]`` shows the
+reading offset alone: +11.3 ps at the pin, +2.1 ps at its load on the top.
+
+The 5 fF output load of the tile's constraints plays no part, because
+views.tcl times each table at its own loads. A trial copy of the slow view
+with an earliest arc on ``wrap_east_out[0]`` cut the error per tile to
+0.42 ps and the hold slack difference from 14.3 to 3.5 ps. The reading
+offset still leaves more than 10 ps from ``u_tile_3`` on, so the check would
+still fail at its reading points.
+
+Not run: the FF corner (own-checks-18 shows +17.5 ps at ``u_tile_7``), the
+west-going wrap beyond its per-tile figure (+1.25 ps at the earliest rise),
+and a rewrite of views.tcl or of the check's reading point. Neither has been
+changed.

@@ -233,9 +233,12 @@ Closed:
 Open (signoff/pending lists each item with its figure, cause and the
 attempts made):
 
-- One `make signoff` from an empty build folder on this commit, which both
-  levels' sign-off asks for, has not run: it takes about six hours on this
-  machine.
+- One `make signoff` from an empty build folder, which both levels'
+  sign-off asks for, has not passed. Its run at ba571e9 (clean-signoff-1)
+  signed off the tile (tile-signoff-22), but the top's ECO took out a hold
+  cell that it had swapped to SLVT and stopped on the swap (top-eco-26), so
+  the top had no final database. A swapped hold cell now stays (a8b443c).
+  The top's stages from the ECO on have not run at that commit.
 - The 12 memory clock pins spread over 50.4 ps at SS and 39.1 ps at FF
   against their allowance of 20 ps, so the skew check fails although the
   skew over all core flops is within 100 ps (own-checks-18). The spread
@@ -248,8 +251,12 @@ attempts made):
   previous tile and top (own-checks-18 against own-checks-16). At SS the
   groups now take in the hold slack of the wrap, tower and claim inputs
   (up to 14.3 ps optimistic) and one scan output. Flat timing, which
-  sign-off does not run, passes at every corner. The cause of the change
-  has not been traced.
+  sign-off does not run, passes at every corner. The wrap crosses all eight
+  tiles in one cycle, the views carry no earliest arc through the wrap
+  feedthrough (1.74 ps a tile at SS), and the check reads a flat output at
+  its driver but the view at the port, behind the tile's 10.1 fF output
+  wire (7.6 to 8.8 ps), so the figures grow from tile 0 to tile 7
+  (views-cause-1, runs/tile_views.rst).
 - One surviving mutant of the top and three of the tile, each shown to make
   no difference at the ports for any legal input by a random comparison, not
   a proof (runs/mutants_baseline.rst).
