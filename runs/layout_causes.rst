@@ -287,3 +287,69 @@ of the twelve chains were laid again from an earlier pass. The chain's
 stage delay is measured on one tap and applied to the tap that the next
 pass picks, so the passes do not settle within the 8 ps that the stage
 asks for.
+
+Build from an empty folder (clean-signoff-1, clean-signoff-2)
+-------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` began from an empty build folder at
+ba571e9. The tile came out two cells larger than tile-route-14 (22,711
+cells, tile-route-15), with the same global-route figures, and signed off.
+The top's placement and tree repeated top-place-12 and top-cts-17, with the
+memory chains landing exactly as before. At global route the hold repair
+began at -39.4 ps (-32.5 ps in top-route-17) on the same tower inputs of
+u_feeder_3, reached its cap again and left 10,394 hold cells of 956.71 um2,
+8.64% of the cell area, against 8,831 and 7.68% in top-route-17.
+
+The ECO (top-eco-26) swapped hold17219 to SLVT in its setup round and then
+chose it for removal. eco_apply.tcl took the cell out and stopped on its
+swap:
+
+.. code-block:: text
+
+   ECO: 1408 hold cells taken out
+   ERROR: eco_swaps.txt names hold17219 or BUFx2_ASAP7_75t_SL, which the routed database lacks
+
+A hold cell that a swap names now stays (a8b443c). ``make signoff`` then ran
+again on the same folder, where every stage before the ECO was up to date
+by content (clean-signoff-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stage-by-stage build (top-signoff-13, own-checks-18)
+     - This build (top-signoff-15, own-checks-20)
+   * - Hold cells before the ECO
+     - 8,831, 842.16 um2
+     - 10,394, 956.71 um2
+   * - Taken out by the ECO, delay cells put in
+     - 941 (77.70 um2), 1,234
+     - 1,406 (111.51 um2), 413
+   * - Hold cells at the end
+     - 9,124 of 836.48 um2, 7.63% of 10,959.7 um2
+     - 9,401 of 869.29 um2, 7.91% of 10,992.2 um2
+   * - Skew over all core flops, SS
+     - 92.0 ps
+     - 101.5 ps (88.4 ps at FF)
+   * - Top flops, SS
+     - 75.7 ps
+     - 87.5 ps
+   * - Memory clock pins, SS
+     - 50.4 ps
+     - 59.4 ps (47.3 ps at FF)
+   * - Tile clock pins, SS
+     - 10.5 ps
+     - 12.0 ps
+   * - Sign-off
+     - SIGNOFF PASS, setup +4.5 ps, hold +3.9 ps
+     - SIGNOFF PASS, setup +1.9 ps, hold +4.5 ps
+
+The last stage read setup at -0.3 ps on its own extraction
+(top-hold-swap-3), on the tower input path into u_feeder_4/u_odd.word[38]
+that sign-off times at +1.9 ps. The hold cells stay under 8% and the skew
+over all core flops within the 107.9 ps listed before the function mends,
+but not within 100 ps. The skew over all core flops runs from u_tile_7's
+earliest flop (412.3 ps) to u_feeder_3/row_data[95] (513.8 ps), the same
+latest flop as before at 505.4 ps. Whether the route stage's extra hold
+cells or the ECO's full route moved that flop by 8.4 ps has not been
+traced.

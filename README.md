@@ -11,13 +11,13 @@ tables).
 
 ![Routed bisque_tf](doc/images/bisque_tf_routed.png)
 
-The picture shows the routed top (497.232 x 205.74 um) of run top-signoff-13
-in runs/README.rst, drawn from its final database (run pictures-7): the
+The picture shows the routed top (497.232 x 205.74 um) of run top-signoff-15
+in runs/README.rst, drawn from its final database (run pictures-8): the
 eight tiles in phi order along the north edge, each alignment buffer under
 its tile with the feeder logic west of it, the four calibration tables at
 the east end, the tower pins on the south edge, APB and scan on the west and
 the frame output on the east. `make pictures-routed` writes it and the
-routed tile (doc/images/tau_tile_routed.png, run tile-route-14) from the
+routed tile (doc/images/tau_tile_routed.png, run tile-route-15) from the
 final databases, and `make pictures` the placed levels
 (doc/images/bisque_tf_placed.png of run top-place-2 and
 doc/images/tau_tile_placed.png).
@@ -93,40 +93,40 @@ The run behind each figure is named in the last column and listed, with its
 commit, in runs/README.rst. Timing is at SS with 5% OCV and 28 ps of setup
 uncertainty (ideal clocks at placement), and hold at FF.
 
-The tile's figures come from its rebuild at b2cedf6, which times its east,
-west and wrap outputs at 5 fF: `make tile-views tile-views-early`
-(tile-place-8, tile-route-14) and `signoff run signoff/tau_tile.toml -j 12
---record` (tile-signoff-21). The top's come from its rebuild on that tile,
-stage by stage as separate commands on one build folder, not from one
-`make signoff` from an empty build folder: placement, tree and routing at
-8e4fbae (top-place-12, top-cts-17, top-route-17), the M8 straps at 60e3eba
-(top-grid-2), and at 9d4d43c `make top-final` (top-eco-25,
-top-hold-swap-2), `signoff run signoff/bisque_tf.toml -j 12 --record`
-(top-signoff-13) and `make own-checks CHECK_STAGE=final` (own-checks-18).
-Both levels are on the RTL of 9d6581a. runs/layout_causes.rst records the
-causes of the top's former skew and hold-cell misses and this rebuild, and
-runs/eco_grid.rst the ECO and straps before it.
+Every figure below comes from `make signoff SIGNOFF_FLAGS=--record`, begun
+from an empty build folder at ba571e9 (clean-signoff-1). It built the tile
+(tile-route-15) and signed it off (tile-signoff-22), built the top through
+detailed routing and its M8 straps (top-place-13, top-cts-18, top-route-18,
+top-grid-3), and stopped in the top's ECO (top-eco-26). After the ECO's fix
+at a8b443c, `make signoff SIGNOFF_FLAGS=--record` ran again on that folder
+(clean-signoff-2), where every stage before the ECO was up to date by
+content. It signed off the tile again (tile-signoff-23), ran the top's ECO,
+hold swaps and final stage (top-eco-27, top-hold-swap-3), signed off the top
+(top-signoff-15) and ran the own checks (own-checks-20). Both levels are on
+the RTL of 9d6581a. runs/layout_causes.rst records the causes of the top's
+skew and hold-cell figures and this build, and runs/eco_grid.rst the ECO
+and straps.
 
 | Target | Limit | tau_tile | bisque_tf | Run |
 |---|---|---|---|---|
-| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.5 ps | +14.0 ps | tile-place-8, top-place-12 |
-| Worst setup slack, after the tree | 0 | +2.5 ps | +1.4 ps | tile-route-14, top-cts-17 |
-| Worst hold slack, after the tree | 0 | +4.1 ps, 1,113 hold buffers | -13.9 ps at u_feeder_5's memory write data (RSZ-0064), 6,807 hold buffers | tile-route-14, top-cts-17 |
-| Worst setup slack, global route | 0 | +2.4 ps after repair (-8.1 ps before), hold +4.9 ps | -7.0 ps after repair (-70.4 ps before), hold +2.4 ps with 2,025 hold buffers at the repair's cap | tile-route-14, top-route-17 |
-| Global-route overflow | 0 | 0 | 0 | tile-route-14, top-route-17 |
-| Routing violations | 0 | 0 | 0 after eight passes (71 min at 12 threads), and 0 again after the ECO's full route (eight passes, 74.7 min) | tile-route-14, top-route-17, top-eco-25 |
-| Worst setup slack, routed | 0 | +3.4 ps | +4.5 ps (tower_data[596] to u_feeder_4) | tile-signoff-21, top-signoff-13 |
-| Worst hold slack, routed | 0 | +0.1 ps | +3.9 ps at FF, with 941 hold cells taken out and 1,234 delay cells put in by the ECO, and no hold swap | tile-signoff-21, top-signoff-13 |
-| Slew | Liberty's 320 ps, 60 ps at the tile inputs | pass | pass; tile inputs 52.4 ps at worst | tile-signoff-21, top-signoff-13 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | SIGNOFF PASS, 29 checks pass | tile-signoff-21, top-signoff-13 |
-| Static IR drop | at most 1.5% | pass | 1.119% on VDD, 0.852% on VSS | tile-signoff-21, top-signoff-13 |
-| Frame interval | at most 25.0 ns | | 24.995 ns | top-signoff-13 |
-| Latency, first read to last frame word | at most 72 cycles | | 56 cycles | top-signoff-13 |
-| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,374 | 45,889 | tile-signoff-21, top-signoff-13 |
-| Power at the workload's activity | | 2.93 mW | 68.74 mW for the block, each tile counted at 2.93 mW | tile-signoff-21, top-signoff-13 |
-| Bench | bit-exact frames in every run | pass | pass | tile-signoff-21, top-signoff-13 |
-| Coverage | 90% of lines and branches | pass | pass (100% of lines, 99.63% of branches) | tile-signoff-21, top-signoff-13 |
-| Mutants | 26 of 30, 14 of 20 | pass | pass (30 of 30, 19 of 20) | tile-signoff-21, top-signoff-13 |
+| Worst setup slack, placed | within about 5% of 941 ps (-47 ps) | -0.5 ps | +14.0 ps | tile-route-15, top-place-13 |
+| Worst setup slack, after the tree | 0 | +2.5 ps | +1.4 ps | tile-route-15, top-cts-18 |
+| Worst hold slack, after the tree | 0 | +4.1 ps, 1,113 hold buffers | -13.9 ps at u_feeder_5's memory write data (RSZ-0064), 6,829 hold cells | tile-route-15, top-cts-18 |
+| Worst setup slack, global route | 0 | +2.4 ps after repair (-8.1 ps before), hold +4.9 ps | -12.3 ps after repair (-56.0 ps before), hold +1.8 ps with the hold repair at its cap | tile-route-15, top-route-18 |
+| Global-route overflow | 0 | 0 | 0 | tile-route-15, top-route-18 |
+| Routing violations | 0 | 0 | 0 after six passes (67.5 min at 12 threads), and 0 again after the ECO's full route (seven passes) | tile-route-15, top-route-18, top-eco-27 |
+| Worst setup slack, routed | 0 | +2.9 ps | +1.9 ps (tower_data[614] to u_feeder_4) | tile-signoff-23, top-signoff-15 |
+| Worst hold slack, routed | 0 | +0.7 ps | +4.5 ps at FF, with 1,406 hold cells taken out and 413 delay cells put in by the ECO, and no hold swap | tile-signoff-23, top-signoff-15 |
+| Slew | Liberty's 320 ps, 60 ps at the tile inputs | pass | pass; tile inputs 52.4 ps at worst | tile-signoff-23, top-signoff-15 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | SIGNOFF PASS, 29 checks pass | tile-signoff-23, top-signoff-15 |
+| Static IR drop | at most 1.5% | pass | 1.128% on VDD, 0.850% on VSS | tile-signoff-23, top-signoff-15 |
+| Frame interval | at most 25.0 ns | | 24.995 ns | top-signoff-15 |
+| Latency, first read to last frame word | at most 72 cycles | | 56 cycles | top-signoff-15 |
+| Synthesised cells | at most 78,000 (tile), 51,000 (top) | 19,374 | 45,889 | tile-signoff-23, top-signoff-15 |
+| Power at the workload's activity | | 2.93 mW | 68.77 mW for the block, each tile counted at 2.93 mW | tile-signoff-23, top-signoff-15 |
+| Bench | bit-exact frames in every run | pass | pass | tile-signoff-23, top-signoff-15 |
+| Coverage | 90% of lines and branches | pass | pass (100% of lines, 99.63% of branches) | tile-signoff-23, top-signoff-15 |
+| Mutants | 26 of 30, 14 of 20 | pass | pass (30 of 30, 19 of 20) | tile-signoff-23, top-signoff-15 |
 
 CI run ci-28 (7d1ea0a) passed 10 of 10 checks in 9 minutes.
 
@@ -165,15 +165,15 @@ mends and with the tile's wrap buffers at their pins.
 
 ## Status
 
-Both levels give SIGNOFF PASS: the tile with 27 checks (tile-signoff-21)
-and the top with 29 (top-signoff-13), among them DRC, LVS, routing, IR,
-timing at every corner in both modes, gate-level simulation, the bench,
-coverage and mutants. Both were run stage by stage on one build folder;
-no `make signoff` from an empty build folder has run on this commit.
-signoff/pending holds no item of the sign-off command. Two of the
-project's own checks still fail (skew, on the memory clock pins alone, and
-the tile views against flat timing, listed below), so the block is not yet
-ready for release.
+Both levels give SIGNOFF PASS inside `make signoff`: the tile with 27
+checks (tile-signoff-23) and the top with 29 (top-signoff-15), among them
+DRC, LVS, routing, IR, timing at every corner in both modes, gate-level
+simulation, the bench, coverage and mutants. The build folder was begun
+empty at ba571e9 and the run was completed at a8b443c after the top's ECO
+stopped (see Targets and results). signoff/pending holds no item of the
+sign-off command. Two of the project's own checks still fail (skew in
+own-checks-20, and the tile views against flat timing, last completed in
+own-checks-18; listed below), so the block is not yet ready for release.
 
 Closed:
 
@@ -182,8 +182,8 @@ Closed:
   integration notes (doc/integration.rst). The interface states the RUN,
   PHASE[0], reset and APB transfer rules as built. The pin order
   (doc/pin_order.rst) was generated from the final databases of
-  tile-route-14 and top-signoff-13 (pin-order-6); every pin stands where it
-  stood in pin-order-5.
+  tile-route-15 and top-signoff-15 (pin-order-7); every pin stands where it
+  stood in pin-order-6.
 - The RTL of both levels at full size, frozen at 9d6581a, with the five
   function mends listed under RTL freeze. The bench passes all 11 runs,
   bit-exact against the model, with 100% of lines and 99.63% of branches
@@ -192,59 +192,60 @@ Closed:
   (runs/wrap_inputs.rst) and its east, west and wrap outputs timed at 5 fF,
   which covers the 6 um channel and the largest input pin that they face
   (3.81 fF at FF in tile-route-14). It gives SIGNOFF PASS with 27 checks:
-  setup +3.4 ps at SS, hold +0.1 ps at FF, 2.93 mW (tile-signoff-21). The
+  setup +2.9 ps at SS, hold +0.7 ps at FF, 2.93 mW (tile-signoff-23). The
   metrics check holds the outputs' loads in both constraint files to the
-  input pins of the tile's views at every corner.
-- The top, rebuilt on the tile of tile-route-14, with setup +4.5 ps at SS,
-  hold +3.9 ps at FF, slew within every limit and a static drop of 1.119%
-  (top-signoff-13). Its tile tree is built in buffer pairs, every wire a
-  net of two pins, and its timing ECO takes out the hold cells of the tree
-  and route stages that the routed top does not need (941 cells of
-  77.70 um2 in top-eco-25) before it puts in delay cells
-  (runs/layout_causes.rst).
-- The top's hold cells: 7.63% of its cell area against under 8% (836.48 of
-  10,959.7 um2, 9,124 cells, own-checks-18).
-- Skew over all core flops: 92.0 ps at SS and 77.6 ps at FF against 100 ps,
-  with the top flops over 75.7 ps and the tile clock pins over 10.5 ps
-  (own-checks-18). The memory clock pins' own allowance is still missed
-  (see Open).
-- Flat timing across the hierarchy: setup +4.5 ps at SS, hold +0.1 ps at FF
-  in the functional mode and +4.7 ps in shift, the wraps +188.4 ps (west)
-  and +148.1 ps (east) at SS, and exchange hold +62.3 ps or more at FF
-  (own-checks-18).
+  input pins of the tile's views at every corner (own-checks-20).
+- The top, with setup +1.9 ps at SS, hold +4.5 ps at FF, slew within every
+  limit and a static drop of 1.128% (top-signoff-15). Its tile tree is
+  built in buffer pairs, every wire a net of two pins, and its timing ECO
+  takes out the hold cells of the tree and route stages that the routed top
+  does not need (1,406 cells of 111.51 um2 in top-eco-27) before it puts in
+  delay cells (runs/layout_causes.rst).
+- The top's hold cells: 7.91% of its cell area against under 8% (869.29 of
+  10,992.2 um2, 9,401 cells, own-checks-20).
+- Flat timing across the hierarchy: setup +1.9 ps at SS, hold +0.7 ps at FF
+  in the functional mode and +3.6 ps in shift, the wraps +188.5 ps (west)
+  and +141.2 ps (east) at SS, and exchange hold +61.7 ps or more at FF
+  (own-checks-20).
 - Four-state reset of the RTL and both netlists, scan shift through all 84
-  chains of the top (21,504 bits) and the 8 of the tile, SLVT at 18.54% of
+  chains of the top (21,504 bits) and the 8 of the tile, SLVT at 18.51% of
   the top's cell area, the latency of 56 cycles, and on the tile of
-  tile-route-14 SLVT at 19.10% of its cell area, its hold cells at 5.41%,
+  tile-route-15 SLVT at 19.10% of its cell area, its hold cells at 5.42%,
   its utilization of 61.89% on the floorplan and its output loads
-  (own-checks-18).
+  (own-checks-20).
 - The project's own checks, each shown failing on a planted fault.
-- `make signoff` in one command, with the own checks inside it. Its last
-  full run from an empty build folder was at 3595d35, before the tile's
-  output loads, the tile tree in pairs and the ECO's hold-cell removal; the
-  figures above come from its stages run one by one (see Targets and
-  results).
-- The hand-off views of both routed levels, written by `make handoff` from
-  the tile of tile-route-14 and the top of top-signoff-13 and held to each
-  other by flow/check_handoff.py (handoff-5).
+- `make signoff` in one command, with the own checks inside it
+  (clean-signoff-1 and clean-signoff-2).
+- The hand-off views, written by `make handoff` from the tile of
+  tile-route-14 and the top of top-signoff-13 and held to each other by
+  flow/check_handoff.py (handoff-5). They have not been written from the
+  build of clean-signoff-1 and clean-signoff-2.
 - CI. Run ci-28 (commit 7d1ea0a) passed 10 of 10 checks in 9 minutes from a
   clean clone with an empty HOME.
 
 Open (signoff/pending lists each item with its figure, cause and the
 attempts made):
 
-- One `make signoff` from an empty build folder, which both levels'
-  sign-off asks for, has not passed. Its run at ba571e9 (clean-signoff-1)
-  signed off the tile (tile-signoff-22), but the top's ECO took out a hold
-  cell that it had swapped to SLVT and stopped on the swap (top-eco-26), so
-  the top had no final database. A swapped hold cell now stays (a8b443c).
-  The top's stages from the ECO on have not run at that commit.
-- The 12 memory clock pins spread over 50.4 ps at SS and 39.1 ps at FF
-  against their allowance of 20 ps, so the skew check fails although the
-  skew over all core flops is within 100 ps (own-checks-18). The spread
-  arises at the tree stage: the memories' own buffer chains, all aimed at
-  402.2 ps at SS, landed from 375.1 to 429.8 ps on estimated wires after
-  the stage's three passes (top-cts-17).
+- `make signoff` has not yet run from an empty build folder to its end on
+  one commit. clean-signoff-1 (ba571e9) began empty and stopped in the
+  top's ECO, which took out a hold cell that it had swapped to SLVT
+  (top-eco-26). clean-signoff-2 ran on after the fix (a8b443c) with every
+  earlier stage up to date by content, so the figures above come from one
+  build folder but from two commands.
+- Skew over all core flops: 101.5 ps at SS against 100 ps (88.4 ps at FF),
+  within the 107.9 ps listed before the function mends, so the skew check
+  fails (own-checks-20). The top flops spread over 87.5 ps at SS and
+  83.0 ps at FF against their 80 ps budget, and the 12 memory clock pins
+  over 59.4 ps at SS and 47.3 ps at FF against 20 ps; the tile clock pins
+  (12.0 ps) are within theirs. The memory pins' spread arises at the tree
+  stage: the memories' own buffer chains, all aimed at one latency, land
+  about 55 ps apart after the stage's three passes (top-cts-18, whose
+  memory chains came out as in top-cts-17). The same scripts gave 92.0 ps,
+  75.7 ps and 50.4 ps on the build of top-signoff-13 (own-checks-18). The
+  two builds part after the tree stage, where the tile of tile-route-15
+  (two cells more than tile-route-14) leads global route's hold repair to
+  10,394 hold cells against 8,831. How that moves the top flops' and the
+  memory pins' arrivals has not been traced.
 - The tile views differ from flat timing by more than 10 ps on 17 port
   groups at SS and 7 at FF, by up to 22.8 ps (u_tile_7/wrap_east_out[0],
   earliest arrival, optimistic), against 6 and 5 groups and 17.6 ps on the
