@@ -128,7 +128,7 @@ and straps.
 | Coverage | 90% of lines and branches | pass | pass (100% of lines, 99.63% of branches) | tile-signoff-23, top-signoff-15 |
 | Mutants | 26 of 30, 14 of 20 | pass | pass (30 of 30, 19 of 20) | tile-signoff-23, top-signoff-15 |
 
-CI run ci-28 (7d1ea0a) passed 10 of 10 checks in 9 minutes.
+CI run ci-29 (7aaf9ca) passed 10 of 10 checks in 9 minutes 40 seconds.
 
 ## RTL freeze
 
@@ -171,9 +171,9 @@ DRC, LVS, routing, IR, timing at every corner in both modes, gate-level
 simulation, the bench, coverage and mutants. The build folder was begun
 empty at ba571e9 and the run was completed at a8b443c after the top's ECO
 stopped (see Targets and results). signoff/pending holds no item of the
-sign-off command. Two of the project's own checks still fail (skew in
-own-checks-20, and the tile views against flat timing, last completed in
-own-checks-18; listed below), so the block is not yet ready for release.
+sign-off command. Two of the project's own checks still fail (skew, and
+the tile views against flat timing, in own-checks-20; listed below), so the
+block is not yet ready for release.
 
 Closed:
 
@@ -220,8 +220,8 @@ Closed:
   tile-route-14 and the top of top-signoff-13 and held to each other by
   flow/check_handoff.py (handoff-5). They have not been written from the
   build of clean-signoff-1 and clean-signoff-2.
-- CI. Run ci-28 (commit 7d1ea0a) passed 10 of 10 checks in 9 minutes from a
-  clean clone with an empty HOME.
+- CI. Run ci-29 (commit 7aaf9ca) passed 10 of 10 checks in 9 minutes
+  40 seconds from a clean clone with an empty HOME.
 
 Open (signoff/pending lists each item with its figure, cause and the
 attempts made):
@@ -246,12 +246,10 @@ attempts made):
   (two cells more than tile-route-14) leads global route's hold repair to
   10,394 hold cells against 8,831. How that moves the top flops' and the
   memory pins' arrivals has not been traced.
-- The tile views differ from flat timing by more than 10 ps on 17 port
-  groups at SS and 7 at FF, by up to 22.8 ps (u_tile_7/wrap_east_out[0],
-  earliest arrival, optimistic), against 6 and 5 groups and 17.6 ps on the
-  previous tile and top (own-checks-18 against own-checks-16). At SS the
-  groups now take in the hold slack of the wrap, tower and claim inputs
-  (up to 14.3 ps optimistic) and one scan output. Flat timing, which
+- The tile views differ from flat timing by more than 10 ps on 11 port
+  groups at SS and 6 at FF, by up to 23.4 ps (u_tile_7/wrap_east_out[0],
+  earliest arrival, optimistic), all on the wrap outputs and on the inputs
+  whose hold slack the wrap path sets (own-checks-20). Flat timing, which
   sign-off does not run, passes at every corner. The wrap crosses all eight
   tiles in one cycle, the views carry no earliest arc through the wrap
   feedthrough (1.74 ps a tile at SS), and the check reads a flat output at
