@@ -44,7 +44,7 @@ TILE_EARLY_VIEWS := $(TILE)/views_early/tau_tile.lef $(TILE)/views_early/tau_til
 # takes the routed tile's views from its clock tree on
 TOP_EARLY_ENV := $(TOP_ENV) BLOCK_VIEWS=views_early
 
-.PHONY: help macro-libs bumps pictures pictures-routed signoff tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-place-global \
+.PHONY: help bench-fault macro-libs bumps pictures pictures-routed signoff tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-place-global \
   tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-early top-synth top-scan top-floorplan \
   top-macros top-pdn top-pins top-place-global top-place top-cts top-route top-grid top-eco top-hold-swap top-final \
   wrap-timing hold-cells ci ci-flow ci-flow-fault check-floorplan synthesize top-views handoff check-handoff \
@@ -74,6 +74,7 @@ help:
 	@echo "  own-checks      reset, scan shift, flat timing, skew and metrics of the routed levels"
 	@echo "  ci              the landing checks of tests/ci.sh"
 	@echo "  ci-flow         the tile through global placement, then the floorplan check"
+	@echo "  bench-fault     plant each one-line RTL fault of tests/faults/bench_faults.txt and show the bench catching it"
 	@echo "  check-floorplan hold both placed levels to the floorplan and scan targets"
 	@echo "Settings: NUM_CORES=$(NUM_CORES) threads for the tile's runs, TOP_CORES=$(TOP_CORES) for the top's."
 
@@ -383,6 +384,10 @@ ci-flow-fault: tile-place-global
 	grep "^FAIL" build/fault/check_floorplan.log
 	grep -q "^FAIL  scan chains stitched" build/fault/check_floorplan.log
 	grep -q "^FAIL  SLVT share" build/fault/check_floorplan.log
+
+# Show that the testbench catches each one-line RTL fault of tests/faults/bench_faults.txt
+bench-fault:
+	bash tests/faults/bench_faults.sh
 
 check-floorplan: tile-place top-place
 	$(TILE_ENV) PLACE_STEP=detail $(OPENROAD) flow/check_floorplan.tcl

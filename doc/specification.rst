@@ -300,8 +300,12 @@ The table gives the planned cycle budget from the edge at which the buffers
 sample the first read of a crossing to the edge at which the environment
 samples the sixth frame word. The built RTL measures 56 cycles at LANES = 8
 in the testbench's workload run (top-bench-4 and top-signoff-2), 4 cycles
-under the planned budget. The own latency check holds the workload run's
-figure to the limit of 72.
+under the planned budget. The testbench holds the first frame of every run
+to exactly 56 cycles and each later frame to the same figure, and the own
+latency check holds the workload run's figure to the limit of 72. A tile
+that put in the row queue, which only LANES = 4 needs, at LANES = 8 would
+add one cycle; ``make bench-fault`` plants that change and shows the bench
+failing on it.
 
 .. list-table::
    :header-rows: 1

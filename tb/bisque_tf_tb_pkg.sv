@@ -9,6 +9,11 @@ package bisque_tf_tb_pkg;
   localparam int ROWS = 12;
   localparam int FRAME_WORDS = 6;
   localparam int LATENCY_LIMIT = 72;
+
+  // The latency L of the built RTL at LANES = 8, from the buffers' sample of
+  // a crossing's first read to the sample of its sixth frame word (Bisque-TF
+  // specification, Pipeline and schedule). Every frame is held to it.
+  localparam int LATENCY_CYCLES = 56;
   localparam int HISTORY = 32;
 
   // Cycles that the bench's own DELAY choice leaves between the last word of
@@ -728,6 +733,10 @@ package bisque_tf_tb_pkg;
                    latency, m.reads[k].read_edge, f.last_edge);
           if (latency > LATENCY_LIMIT || latency < FRAME_WORDS) begin
             fail(report, $sformatf("latency L = %0d is outside %0d to %0d", latency, FRAME_WORDS, LATENCY_LIMIT));
+            mismatches++;
+          end
+          if (latency != LATENCY_CYCLES) begin
+            fail(report, $sformatf("latency L = %0d differs from the specified %0d", latency, LATENCY_CYCLES));
             mismatches++;
           end
         end

@@ -7,7 +7,7 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 checks=(model_checks cases_current macro_libs top_function tile_function tile_flow tile_flow_fault tile_early
-  top_synth top_early)
+  top_synth top_early bench_fault)
 
 # Run one check, keeping its log and its verdict
 check() {
@@ -47,10 +47,13 @@ check tile_function signoff run signoff/tau_tile.toml --only "$functions" -j 3 -
   check tile_early signoff run signoff/tau_tile.toml --early build/tau_tile/place_global.odb -j 2 --out "$out/tile_early"
 } &
 
-# Top's synthesis with the tile as a black box, then its early sign-off
+# Top's synthesis with the tile as a black box, then its early sign-off, then the
+# one-line RTL faults that the testbench must catch (a Verilator build at 4 threads
+# each, after the tile's flow branch has given back its cores)
 {
   check top_synth make top-synth
   check top_early signoff run signoff/bisque_tf.toml --early build/bisque_tf/synth.v -j 2 --out "$out/top_early"
+  check bench_fault make bench-fault
 } &
 wait
 

@@ -52,11 +52,12 @@ The project needs these tools on the path:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model checks, generated cases, function runs of both levels (bench and mutants), the tile through global placement with the floorplan and scan check, the top's synthesis and the early sign-off of both levels. The function runs and the flow checks of each level run side by side, with their jobs sized for 15 cores. `.ci/run` calls it. |
+| `make ci` | The test command. Model checks, generated cases, function runs of both levels (bench and mutants), the tile through global placement with the floorplan and scan check, the top's synthesis and the early sign-off of both levels, and the one-line RTL faults that the bench must catch (`make bench-fault`). The function runs and the flow checks of each level run side by side, with their jobs sized for 15 cores. `.ci/run` calls it. |
 | `make tile-place`, `make top-place` | Synthesis, scan swap, floorplan, grid, pins and placement of a level |
 | `make check-floorplan` | Both placed levels held to the floorplan and scan targets |
 | `make wrap-timing` | Both phi-wrap directions timed flat through the eight placed tiles |
 | `make tile-final`, `make top-final` | Clock tree, routing, fill, final database and GDS of a level, with the top's timing ECO (`make top-eco`) between its routing and its final stage; `make tile-views` writes the tile's LEF and one Liberty file a corner from its routed database |
+| `make bench-fault` | Plants each one-line RTL fault of tests/faults/bench_faults.txt in a copy of the sources and passes only when the named bench run fails with the expected message. It holds one fault: the tile's row queue put in at LANES = 8, which adds a cycle of latency |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF of each corner, netlists with and without supply pins, and SDC files that need no sign-off helper, for both routed levels in build/handoff/, held to each other by flow/check_handoff.py (`make handoff-fault` shows it failing on planted mismatches) |
 | `make pin-order` | Writes doc/pin_order.rst, every pin of both routed levels in order along its edge |
 | `make signoff` | Both levels to GDS, `signoff run` on the tile (beside the top's build) and then the top, and `make own-checks`, outside CI; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
@@ -171,7 +172,10 @@ DRC, LVS, routing, IR, timing at every corner in both modes, gate-level
 simulation, the bench, coverage and mutants. The build folder was begun
 empty at ba571e9 and the run was completed at a8b443c after the top's ECO
 stopped (see Targets and results). signoff/pending holds no item of the
-sign-off command. Two of the project's own checks still fail (skew, and
+sign-off command. The bench has since gained its check of the latency
+figure; its bench, coverage and mutant checks were run again on that bench
+in CI (function runs of both levels), but the layout checks of sign-off were
+not run again with it. Two of the project's own checks still fail (skew, and
 the tile views against flat timing, in own-checks-20; listed below), so the
 block is not yet ready for release.
 
@@ -187,7 +191,10 @@ Closed:
 - The RTL of both levels at full size, frozen at 9d6581a, with the five
   function mends listed under RTL freeze. The bench passes all 11 runs,
   bit-exact against the model, with 100% of lines and 99.63% of branches
-  covered at the top.
+  covered at the top. It holds every frame to the specified latency of 56
+  cycles, and `make bench-fault` shows 10 of its 11 runs failing on a tile
+  with the row queue put in at LANES = 8, one cycle later (bench-fault-1,
+  runs/bench_faults.rst).
 - The tile, with each wrap feedthrough buffer at its input pin
   (runs/wrap_inputs.rst) and its east, west and wrap outputs timed at 5 fF,
   which covers the 6 um channel and the largest input pin that they face
