@@ -129,7 +129,7 @@ and straps.
 | Coverage | 90% of lines and branches | pass | pass (100% of lines, 99.63% of branches) | tile-signoff-23, top-signoff-15 |
 | Mutants | 26 of 30, 14 of 20 | pass | pass (30 of 30, 19 of 20) | tile-signoff-23, top-signoff-15 |
 
-CI run ci-29 (7aaf9ca) passed 10 of 10 checks in 9 minutes 40 seconds.
+CI run ci-30 (2a861f0) passed 11 of 11 checks in 10 minutes 46 seconds.
 
 ## RTL freeze
 
@@ -227,8 +227,8 @@ Closed:
   tile-route-14 and the top of top-signoff-13 and held to each other by
   flow/check_handoff.py (handoff-5). They have not been written from the
   build of clean-signoff-1 and clean-signoff-2.
-- CI. Run ci-29 (commit 7aaf9ca) passed 10 of 10 checks in 9 minutes
-  40 seconds from a clean clone with an empty HOME.
+- CI. Run ci-30 (commit 2a861f0) passed 11 of 11 checks in 10 minutes
+  46 seconds from a clean clone with an empty HOME.
 
 Open (signoff/pending lists each item with its figure, cause and the
 attempts made):
